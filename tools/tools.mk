@@ -1,0 +1,11 @@
+# TOOL COMMANDS
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+
+# Batch runs of a layout script
+PNR_RUN = $(PNR) -no_init -exit
+
+include tools/sim.mk
+include tools/impl.mk
