@@ -1,0 +1,202 @@
+Ulundi-RCU design review
+========================
+
+The plan was reviewed against the requirements before any design work. Each
+row below is a fault that was shown with a concrete case worked through the
+plan, together with the fix that went into the plan and the
+*Ulundi-RCU interface*, and the bench run, assertion, model or flow run that
+covers it. Rows 12 to 15 come from a later reading of the same plan and were
+fixed in the same way.
+
+Bench runs are named by their plusarg (``+test=NAME``). The message model and
+the pipeline model are the two Murphi models run by ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - The FIFO was popped on the registered replay occupancy while two
+       beats were still in I1 and I2. Three beats of one port to a bank
+       group reserved by the drain in three successive cycles met two replay
+       entries, and the third was lost after its credit had gone back, so
+       the tile never completed.
+     - high
+     - Lookup and address decode moved ahead of the FIFO. I3 offers the
+       oldest of replay 0, replay 1, FIFO 0 and FIFO 1 whose bank is not
+       reserved and pops the FIFO itself. A loser moves into a free replay
+       entry or stays in the FIFO.
+     - ``+test=conflicts`` (three beats of one port meet a group reserved in
+       three successive cycles, at every alignment), the bench's idle check
+       that every complete tile is released and every credit has come back,
+       pipeline model
+   * - 2
+     - The intake estimate of 5.2 beats per cycle assumed three candidates
+       present in every cycle. With two or three stages between the FIFO pop
+       and I3 the queue models gave 4.5 to 4.9 beats per cycle, under the
+       required 5.
+     - high
+     - Pipeline as in row 1 with a fourth candidate, which gives 5.16 to
+       5.37 at 16 banks. 20 banks with a new macro placement is the fallback.
+     - ``+test=workload`` (``FIGURE intake_beats_per_cycle`` and
+       ``FIGURE drain_beats_per_cycle`` against 5.0)
+   * - 3
+     - A descriptor for slot 5 arrived in the cycle of the ``drain_req_last``
+       request for slot 5 and was refused because the slot was not yet FREE.
+       Every beat of the new tile was then dropped.
+     - medium
+     - A well-formed descriptor for a busy slot waits with ``desc_ready`` low
+       until the slot is FREE.
+     - ``+test=reload`` (reload in the cycle of the last drain request and
+       in the cycle after it), message model
+   * - 4
+     - A hash-mask write taken at n+4, after the last slot had gone FREE,
+       changed h(R) before the lane permutation of the last row at n+7, so
+       its lanes came out swapped.
+     - medium
+     - h(R) is computed at n+2 and carried with the drain command to n+7.
+     - ``+test=conflicts`` (mask write in each cycle around the last drain
+       request, row data checked)
+   * - 5
+     - A core reset alone cleared the core's toggles but not the bridge's.
+       After the release the core replayed the last held write, and a read
+       after the reset returned the old hash mask. A read could also
+       complete with cleared data inside a 4.3 ns window.
+     - high
+     - The bridge's request toggle and acknowledge synchronizer are also
+       cleared by the synchronized core reset. ``presetn`` clears the APB
+       state machine only, no access starts until request and acknowledge
+       agree, and the core's read-data register has no reset. The core reset
+       lasts at least 20 ns, which covers 3 ``pclk`` and 3 ``clk`` edges.
+     - message model with each reset, ``+test=reset_sweep`` (each reset and
+       both in each cycle of an APB transfer), the first access after each
+       reset in ``+test=core_reset``, ``+test=apb_reset`` and
+       ``+test=both_resets``
+   * - 6
+     - With synchronous resets behind an asynchronously asserted
+       synchronizer, ``desc_ready`` stayed high one edge into the reset and a
+       descriptor was taken with ``rst_n`` low. A counter behind its own
+       clock gate kept its count through the reset.
+     - high
+     - Handshake outputs are gated by their domain's synchronized reset, and
+       every clock-gated register with a reset has the reset in its gate
+       enable.
+     - ``+test=core_reset`` (reset asserted with beats, descriptors, drain
+       requests and an APB read active), bench check that every handshake
+       output is low in reset and at c1 and c2, four-state simulation after
+       reset
+   * - 7
+     - After a core reset alone the block sent 8 new credits to a sender
+       that still held 8. With 16 credits the sender overran the FIFO and a
+       beat was lost.
+     - medium
+     - Senders take ``rst_n`` as their own credit reset. A beat sent without
+       a credit is dropped and flagged as a credit violation.
+     - bench sender resets its credits with ``rst_n``,
+       ``+test=core_reset`` in mid-traffic with the idle check of the credits
+       held, message model
+   * - 8
+     - There were no range checks. At 12 banks slot 31 at base row 496
+       wrapped onto the rows of slot 7, a beat index past its slot's count
+       overwrote the next slot, and a count of 0 never completed.
+     - medium
+     - Descriptors with a count of 0 or above 128, or with rows past the
+       store, are refused and flagged. Beats at or past the count are
+       dropped and flagged. The tiles that fit at each bank count are
+       stated.
+     - ``+test=errors``, with the reference model checking every flag
+   * - 9
+     - With all ingress logic in the north band, that band held about 87% of
+       the cell area (10,500 of 16,700 um2) as well as the 1,150-bit write
+       broadcast and the west pin wires. The south band held about 10%.
+     - medium
+     - The FIFO and replay data storage moved to the south-west band. The
+       offered beat's data crosses the SRAM row on M5 and M7 over the
+       western pairs.
+     - floorplan check (cell density per band) at the first placement,
+       congestion map at global route (runs record)
+   * - 10
+     - The routing budget left out the pins beside the SRAM row. With an
+       8 um channel the east strip was 12.2 um wide, with 676 vertical
+       tracks for 768 pin wires.
+     - medium
+     - The channel is 7.5 um and the strips are derived from it. Up to 500
+       M6 tracks over each end pair are kept for pin escape, with sparse M6
+       straps there, and the aspect may go to 2.1:1.
+     - first global route, overflow and congestion at both ends of the row
+       (runs record)
+   * - 11
+     - ``test_mode`` had no load, so sign-off would report an unread input
+       and a shift-mode case analysis that matched nothing.
+     - low
+     - In the test mode ``test_mode`` selects the reset pins in place of the
+       reset synchronizer outputs.
+     - sign-off structure and exception checks in both modes
+   * - 12
+     - A FIFO pop in I3 and a stale-beat drop in I2 fell due on one port in
+       the same cycle. ``in_credit`` carries one pulse per cycle, so one
+       credit was lost for good, and after eight such cycles the port hung.
+     - high
+     - Each port keeps a count of credits owed (0 to 8). Pops and drops add
+       to it, up to two per cycle, and one pulse leaves per cycle while it
+       is not zero.
+     - ``+test=reload`` (a stale beat right behind each valid beat on one
+       port), pipeline model invariant that credits are conserved
+   * - 13
+     - A descriptor for a RELEASED slot was taken into the descriptor
+       register and completed its handshake before the slot was armed. The
+       loader issued the reads, the beats came back while the slot was
+       still RELEASED and were dropped, and the slot never completed.
+     - high
+     - ``desc_ready`` is high only in the cycle in which the descriptor is
+       written into the table or refused, and the loader holds
+       ``desc_valid`` until then. A completed transfer of a well-formed
+       descriptor means that the slot is ARMED.
+     - ``+test=reload`` (a reload waits behind a released tile that is
+       drained late), message model
+   * - 14
+     - Returns requested before a core reset alone arrived after it, matched
+       a slot reloaded with the same generation and were counted, so the
+       slot was released with beats missing.
+     - high
+     - Senders discard every return requested before a core reset,
+       including reads still outstanding in HBM, before descriptors are
+       loaded again. This is a sender obligation and the block cannot detect
+       a breach.
+     - ``+test=core_reset`` (the bench sender discards its queued returns at
+       the reset, and traffic after it reuses the generations from before)
+   * - 15
+     - The block and the senders release their reset synchronizers
+       separately. A first credit pulse sent two cycles after the release
+       was missed by a sender still in reset, which then ran with 7 credits
+       until the next reset.
+     - medium
+     - No credit pulse leaves before c16, the 16th ``clk`` edge after
+       ``rst_n`` rises, and every sender must be out of its credit reset by
+       c12.
+     - ``+test=core_reset`` (four senders leave their credit reset at c12),
+       bench check that no credit pulse is sampled before c16 after every
+       reset
+
+Checked without a fault
+-----------------------
+
+The same reading found no fault in the following:
+
+* the store mapping at 8, 12, 16 and 20 banks for several masks (no two beats
+  share a bank and address, and every row falls in 8 banks)
+* the drain reservation against the two-cycle write path, and the release
+  against the last write (write at t+2, earliest read at t+9)
+* slot reuse against a row read in flight, and the drain latency of 8
+* the crossbar cycle (410 to 450 ps), the read paths (300 and 515 ps) and
+  the port budgets at SS, which rest on the typical-only SRAM model and are
+  estimates
+* the flop and placed-cell estimates (see the *Ulundi-RCU plan*, section
+  Flops and cells)
+* a static drop of 9 to 16 mV against 21 mV with the logic spread evenly, an
+  estimate until the drop analysis of the routed block

@@ -1,0 +1,601 @@
+Ulundi-RCU plan
+===============
+
+The RCU is the HBM return coalescer of the training accelerator. The die
+carries 24 of them, four per HBM3 stack. Each takes read returns from eight
+pseudo-channels, writes every 16-byte beat at its place in a staged 2 KB
+tile, and releases a finished tile to the compute tile, which reads it back
+as 1024-bit rows at a fixed latency. We build it as one flat block on the
+ASAP7 kit with the routing stack cut to M1 to M7, at 1.4 GHz (714 ps).
+
+The ports, registers and every rule seen at them are specified in the
+*Ulundi-RCU interface*. The chip-level view is in the *Ulundi-RCU integration
+notes*, and the faults found in this plan and their fixes in the
+*Ulundi-RCU design review*.
+
+Design
+------
+
+A beat enters on one of eight credit-based ports with a 16-bit tag (slot,
+generation, beat index). The ingress stage of its port looks up the slot's
+base row in a 32-entry descriptor table, computes the bank and bank address,
+and queues the beat in an 8-entry FIFO. A conflict arbiter grants at most one
+write per bank per cycle, after the banks reserved by the drain. A beat that
+loses waits in a two-entry replay queue and retries first. An 8-to-16
+crossbar feeds 16 single-port SRAMs of 256 x 128 bits, which hold 64 KB of
+tile rows, or 32 tiles of 2 KB.
+
+Per-slot counters count the written beats. When a slot reaches its expected
+count it is released to the compute tile, which requests its rows. A row is
+read from eight banks in one cycle, put back into lane order and returned 8
+cycles after the request. An APB4 slave on its own clock holds the bank hash
+mask, the event counters and the error status.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - module
+     - function
+   * - ``rcu``
+     - top, instances only
+   * - ``rcu_ingress`` (x8)
+     - input register, lookup, address decode, 8-entry FIFO of decoded
+       beats, two-entry replay queue, candidate choice, owed credit count
+   * - ``rcu_desc_table``
+     - 32 descriptors and slot states, one write port, nine read ports
+       (8 ingress, 1 drain)
+   * - ``rcu_arbiter``
+     - drain mask, round robin per bank over the 8 ports, grant back to the
+       ports
+   * - ``rcu_crossbar``
+     - one 8:1 mux per bank on the registered grant, bank input registers
+   * - ``rcu_bank`` (x16)
+     - SRAM wrapper around ``fakeram_256x128``
+   * - ``rcu_drain``
+     - request register, lookup, bank mask and addresses, reservation, read
+       registers, lane permutation, output register
+   * - ``rcu_complete``
+     - per-slot completion counters, release queue
+   * - ``rcu_apb``
+     - APB4 slave on ``pclk``, request and acknowledge handshake to the core
+   * - ``rcu_regs``
+     - core-domain registers (hash mask, slot state, counters, error status)
+   * - ``rcu_clock_gate``, ``rcu_sync``, ``rcu_reset_sync``
+     - wrappers for the kit's clock gate, the two-flop synchronizer and the
+       reset synchronizer
+
+Pipeline
+--------
+
+Ingress, for a beat on the pins in cycle 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - stage
+     - work
+   * - I0
+     - ``in_*`` captured in a register next to the west pins
+   * - I1
+     - descriptor lookup (base row, generation, state, count) and the beat
+       checks
+   * - I2
+     - row, lane, h(R), one-hot bank vector and bank address. A dropped beat
+       adds to the owed credit count here.
+   * - FIFO
+     - 8 decoded entries, written from I2 and popped in I3. Each pop adds to
+       the owed credit count.
+   * - I3
+     - the arbitration loop. The offered beat goes into the port's write-out
+       register and the grant per bank is registered.
+   * - I4
+     - crossbar, 8:1 mux per bank into the bank input register next to the
+       SRAM
+   * - I5
+     - SRAM write at the end of the cycle
+
+Beats in I0, I1, I2 and the FIFO, together with the credits owed, never
+exceed the port's 8 credits, so nothing ahead of I3 stalls.
+
+In I3 every port offers one candidate, the oldest of replay entry 0, replay
+entry 1, FIFO entry 0 and FIFO entry 1 whose bank is not reserved by the
+drain in that cycle. Replay entries come before new beats. The per-bank round
+robin grants one port, and the grant returns to the port, which updates its
+replay valids and FIFO pointer in the same cycle. A FIFO beat that is offered
+and loses moves into a free replay entry and is popped, or stays in the FIFO
+when both entries are full, so no beat is dropped for lack of room.
+
+Bank vectors are decoded in I2 and stored with each entry, and the drain
+reservation is registered, so the candidate choice and its data select
+depend on registers only. Only valid bits and pointers depend on the grant.
+The write-out register and the free replay entry load the offered beat's data
+in every cycle, whether it wins or not.
+
+Completion counts are taken from the registered I3 grants. A release leaves
+no earlier than the cycle after the last beat's SRAM write.
+
+Drain, for a request sampled at edge n:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - work
+   * - n
+     - ``drain_req_*`` captured at the east pins
+   * - n+1
+     - request carried west, lookup and state check, slot freed for a last
+       request
+   * - n+2
+     - bank mask, per-bank addresses and h(R), registered as the
+       reservation. h(R) travels with the command to n+7.
+   * - n+3
+     - the arbitration cycle excludes the reserved banks, and the drain
+       command is registered with the grants
+   * - n+4
+     - command in the bank input registers
+   * - n+5
+     - SRAM read
+   * - n+6
+     - read register below each bank pair, group select
+   * - n+7
+     - lane permutation by the carried h(R), ``drain_row_*`` output register
+       at the east edge
+   * - n+8
+     - row sampled by the compute tile
+
+Sizes and margins
+-----------------
+
+Bank count and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We size the store by its most heavily used resource, following the
+critical-unit argument of "Using FPGAs to Supplement Ray-Tracing Computations
+on the Cray XD-1", section 3 (Modulo Scheduling of FPGA Resources). There the
+unit with the most operations per result sets the interval between results.
+Here every beat costs two bank cycles, one write and one drain read, and the
+banks are the only resource used twice. N single-port banks therefore cap the
+intake at N/2 beats per cycle with the drain at the same rate.
+
+* The intake must sustain 5 beats per cycle, so N must be at least 10. At 8
+  banks the cap is 4, which misses the target.
+* At N = 16 the cap is 8. Each bank then carries about 0.31 writes and 0.31
+  reads per cycle.
+* A row read reserves one bank group of 8 banks for one arbitration cycle.
+  At 5 beats per cycle the drain reads 5/8 of a row per cycle, so a group is
+  reserved in about 31% of cycles and some group in 62.5% of them.
+* Queue models of 8 ports with random banks and the drain at 5/8 rows per
+  cycle gave the rates below at 16 banks. The ranges come from different
+  ways of drawing the drain requests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - candidate choice in I3
+     - beats per cycle at saturation
+   * - oldest beat only, blind to the drain
+     - 4.2 to 4.6
+   * - oldest of three (two replay entries, FIFO head) not reserved
+     - 5.0 to 5.26
+   * - oldest of four (two replay entries, two FIFO entries), chosen
+     - 5.16 to 5.37
+   * - any choice with two or three stages between FIFO pop and I3
+     - 4.5 to 4.9
+
+The drain-aware choice, the decode ahead of the FIFO and the fourth candidate
+are therefore all needed. The margin at 16 banks is 3 to 7%, and the workload
+run of the bench gives the real figure (runs record). If it shows no margin,
+20 banks give about 6.0, but 20 macros do not fit one row of the outline and
+need a new macro placement. The block is planned at ``NUM_BANKS`` = 16, and
+the first synthesis confirms the size against the cell estimate below.
+
+.. list-table:: Bank count against size
+   :header-rows: 1
+
+   * - N
+     - intake cap (beats per cycle)
+     - full tiles
+     - SRAM area (um2)
+   * - 8
+     - 4
+     - 16
+     - 11,240
+   * - 12
+     - 6
+     - 24
+     - 16,850
+   * - 16
+     - 8
+     - 32
+     - 22,470
+   * - 20
+     - 10
+     - 40
+     - 28,090
+
+Intake and credits
+~~~~~~~~~~~~~~~~~~
+
+A port carries at most one beat per cycle, and at 5 beats per cycle each port
+averages 0.63. The credit loop of a port is about 8 cycles: 3 cycles from
+the pins to the FIFO, the pop, one cycle for the registered credit pulse, and
+at least 4 cycles in the sender before the credit is spent. Eight credits
+per port therefore keep a port at full rate while its beats win at once, and
+the FIFO and replay queue take up the conflicts. The FIFO is 8 deep, equal to
+the credits, so it never overflows.
+
+The first credit pulse after a core reset waits until c16. The senders must
+leave their credit reset by c12, and the 4 cycles between cover the skew
+between reset synchronizers across the die.
+
+Drain latency
+~~~~~~~~~~~~~
+
+The drain pipeline above returns the row at n+8 against the specification's
+limit of 9. The latency includes the registered ports and the SRAM read.
+The spare cycle is kept for timing and is not spent without a reason, because
+the compute tile's schedule assumes the bound.
+
+I3 loop
+~~~~~~~
+
+Bank decode, drain mask, round robin per bank and grant back to the port must
+fit in one cycle, because a replayed beat has to retry in the next cycle to
+hold the intake rate. The budget at SS with 5% OCV is about 714 ps less
+20 ps of setup uncertainty and about 35 ps of derate, so about 660 ps for
+clock to output, logic and setup. A gate count of the loop estimates about
+765 ps in LVT and 555 to 610 ps in SLVT. The loop therefore needs SLVT, on
+about 6,000 cells. Placed timing gives the measured figure (runs record).
+
+Flops and cells
+~~~~~~~~~~~~~~~
+
+The flop count follows from the widths. An ingress entry holds 128 data bits,
+a 16-bit bank vector, an 8-bit address, the slot and a valid, about 158 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - flops
+   * - 8 ingress ports (I0, I1, 8 FIFO entries, 2 replay entries, write-out
+       register, control)
+     - 16,500
+   * - 16 bank input registers
+     - 2,200
+   * - drain (read registers, output register, command)
+     - 3,400
+   * - descriptor table, completion counters, release queue
+     - 1,200
+   * - arbiter, credit counts, core registers, APB bridge
+     - 600
+   * - total
+     - about 24,000
+
+The logic adds about 39,000 cells, mostly the crossbar muxes (about 11,000),
+the FIFO and replay selects (about 13,000), the drain permutation and group
+select (about 6,000) and the table read ports (about 4,000). With buffers
+from timing, hold and placement repair we expect 78,000 to 85,000 placed
+cells. That is under the sign-off limit of about 110,000 synthesized cells in
+one level, so the block stays flat and has no hardened partitions. The first
+synthesis gives the real count (runs record).
+
+Outline
+~~~~~~~
+
+The 16 macros take 16 x 16.72 x 84 um, or 22,470 um2. The cells take about
+13,000 um2. At the starting utilization of 56% the block needs about
+63,000 um2, and at 2:1 that is near 355 x 178 um. At RTL freeze the outline
+is set again from 56% of the synthesized and placed area and becomes a
+sign-off goal.
+
+The SRAM row is 16 macros and 8 channels of 7.5 um, so 16 x 16.72 + 8 x 7.5
+= 327.5 um long. At 355 um that leaves strips of about 14 um at the west and
+east ends, and at 2.1:1 (365 um) about 18 um. The row sits at mid-height, so
+the bands above and below it are about 47 um tall each.
+
+Routing budget
+~~~~~~~~~~~~~~
+
+East-west wiring in a band runs on M4 (pitch 48 nm, 20.8 tracks per um) and
+M6 (pitch 64 nm, 15.6 tracks per um, 12.5 after the grid). M2 is left to cell
+pins. That gives about 33 tracks per um, or about 1,560 tracks in a 47 um
+band.
+
+* North band: the write broadcast of 8 ports x 136 bits plus control, about
+  1,150 bits, takes 73% of its tracks.
+* South band: the 1,024-bit read bus takes 66%.
+* Each channel offers about 415 vertical tracks (M3 208, M5 125 and M7 82
+  after the grid) for the 278 write-side wires of its two macros at the
+  north mouth and the 256 read wires at the south mouth, which run in
+  different halves of the channel.
+* The offered beat's data (1,024 bits) crosses the row from the south-west
+  storage to the north-west write-out registers on M5 and M7. A pair is
+  40.9 um wide and offers about 1,130 tracks, so two western pairs carry it
+  at 45%.
+* West pins number 1,234 and east pins 1,043. Spread evenly over 178 um
+  (3,700 M4 tracks, about 3 tracks per west pin), about 580 west and 490 east
+  pins lie beside the SRAM row. They escape through the strips on M3, M5 and
+  M7, about 790 vertical tracks in a 14 um strip, and over the end pairs on
+  M6, where up to 500 tracks are kept free.
+
+The first global route settles the channel width, the strips and the aspect
+within about twice as wide as tall. Its overflow and congestion map are kept
+in the runs record.
+
+Grid track shares
+~~~~~~~~~~~~~~~~~
+
+The grid may take at most 20% of the M5 tracks, 20% of M6 and 30% of M7,
+measured per layer by a project script on the final layout. The rest
+belongs to the router, and the routing budget above already assumes the
+grid at these limits.
+
+IR budget
+~~~~~~~~~
+
+The static drop limit is 3% of 0.70 V, so 21 mV per rail at the typical
+corner, with 2.0 mW per SRAM macro (32 mW in all) and the logic power from
+the workload activity. We design to the split below, which is an estimate
+until the drop analysis of the routed block gives the figure (runs record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - budget (mV)
+   * - M7 straps from the feed points
+     - 7
+   * - M6 and M5 straps, vias down to M2
+     - 7
+   * - M2 and M1 rails to the cells, SRAM M4 stripes
+     - 7
+   * - total per rail
+     - 21
+
+With the logic spread evenly a hand estimate gives 9 to 16 mV.
+
+Floorplan
+---------
+
+* The outline is a rectangle about twice as wide as tall, 355 x 178 um for
+  the trial, and is fixed at RTL freeze from 56% utilization.
+* The SRAMs form one east-west row of 16 at mid-height, as 8 facing pairs.
+  In each pair the west macro is mirrored (MY) with its pins to the east and
+  the east macro is R0 with its pins to the west, so the pins face a 7.5 um
+  channel. Pair k holds banks k and k+8, which feed drain lane position k.
+  Pairs abut back to back.
+* The macro pins are on M4 along the long edge. ``rd_out`` is in the lower
+  37 um, ``wd_in`` in the middle, and ``addr_in``, ``we_in``, ``ce_in`` and
+  ``clk`` at the top. The macro blocks M1 to M4 only.
+* The north band is the write side. It holds the ingress control (tags,
+  bank vectors, valids, pointers), the arbiter and the write-out registers
+  at the west end, and the write broadcast running east, with each bank's
+  8:1 mux and input register above its channel.
+* The south band is the read side. It holds the FIFO and replay data
+  storage (about 4,000 um2) at the west end, the read registers below each
+  channel, and the read bus running east to the lane permutation and the
+  output registers at the east edge.
+* This split keeps both bands near 40% cell density. With all the ingress
+  logic in the north band it would hold about 87% of the cells.
+* Writes and reads never share a band. Over the macros only M6 runs
+  east-west, so no bus runs east-west across them. Vertical wiring crosses
+  the row on M5 and M7.
+* Channels hold no cells except taps, which are placed by script because the
+  stock tap command leaves rows under 14 um without taps. Hold buffers for
+  the SRAM inputs go at the channel mouths.
+* Ingress and descriptor pins are placed on the west edge and drain and
+  release pins on the east edge, both on M4. APB, clock, reset and test pins
+  are on the north edge on M5. Pins are spread over the whole edge.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 714 ps (1.4 GHz)
+     - everything but the APB bridge
+   * - ``pclk``
+     - 5.0 ns (200 MHz)
+     - APB bridge, asynchronous to ``clk``
+
+Setup uncertainty is 20 ps and hold uncertainty 8 ps. One 16-byte beat per
+pseudo-channel per cycle at 1.4 GHz matches a 5.6 Gb/s pin rate.
+
+* The only crossings are in ``rcu_apb``: a request toggle from ``pclk`` to
+  ``clk`` and an acknowledge toggle back, each through a two-flop
+  synchronizer, with the address, write data and read data held stable
+  while they cross. The core reset state is synchronized into ``pclk``.
+  Crossings are bounded in the constraints by a maximum delay, not by a
+  false path.
+* Each domain has a reset synchronizer (asynchronous assertion, synchronous
+  release). Every other flop has a synchronous reset or none.
+* The handshake outputs (``in_credit``, ``desc_ready``, ``release_valid``,
+  ``drain_row_valid``, ``drain_row_error`` on ``clk``, ``apb_pready`` and
+  ``apb_pslverr`` on ``pclk``) are gated by their domain's synchronized
+  reset, because the other flops reset only at the next edge.
+* Every clock-gated register with a reset has the reset in its gate enable.
+* The bridge's request toggle and acknowledge synchronizer are cleared by
+  the synchronized core reset as well. ``presetn`` clears the APB state
+  machine only, and the bridge starts no access until request and
+  acknowledge agree. The core's read-data register has no reset.
+* Both resets must be held for at least 20 ns. For the core reset that is
+  28 ``clk`` and 4 ``pclk`` cycles, against the 3 ``pclk`` and 3 ``clk``
+  edges (about 17 ns) needed to clear both halves of the handshake. For
+  ``presetn`` it is 4 ``pclk`` cycles. What each reset clears is specified in
+  the *Ulundi-RCU interface*, section Resets.
+* The SRAM clock pins are placed 30 to 40 ps early against the bank input
+  registers. The SRAM hold time is 50 ps at every corner against about
+  29 ps of clock to output at FF, so the early clock covers the 29 ps
+  shortfall with the 8 ps uncertainty and avoids buffer chains on 2,200
+  inputs.
+* Port registers sit near the pins and are clocked near the mean arrival of
+  the tree.
+
+Test
+----
+
+* Full scan. Every flop except the synchronizers becomes a scan flop. The
+  ASAP7 scan flop has no asynchronous reset and only an inverted output, so
+  the chains invert.
+* 17 chains: 16 on ``clk`` of about 1,500 flops each, and 1 on ``pclk``. No
+  chain mixes clocks or ends on a synchronizer's first stage. Chains are
+  stitched by location after a first global placement.
+* ``test_mode`` = 1 selects ``rst_n`` and ``presetn`` in place of the
+  synchronizer outputs.
+* Clock gates wrap the kit's ICG with its test enable on ``scan_en``. They
+  sit on the FIFO entries, replay entries, bank input registers, read and
+  output registers and counters.
+* In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
+  10 ns. A project script simulates a shift through every chain.
+
+Power grid
+----------
+
+* Rails on M1 and M2 as the cells need them. Straps on M5 (vertical), M6
+  (horizontal) and M7 (vertical), within the track shares above.
+* The SRAM supply pins are M4 stripes, reached by M5 straps over each macro.
+* M6 straps are kept sparse over the end pairs to leave tracks for pin
+  escape.
+* The chip feeds each rail at M7 points on a 50 um array, with VDD and VSS
+  offset by half a pitch. M7 straps run through the feed points, and the
+  drop analysis takes the points as its sources, not whole straps.
+* No geometry above M7.
+
+Threshold voltages
+------------------
+
+LVT is the base flavour for flops, the clock tree and most logic. SLVT goes
+only where a path needs it and at most on 32% of cells, counted by a project
+script. The I3 loop needs about 6,000 SLVT cells. RVT may be used for hold
+buffers and leakage recovery.
+
+Technology set-up
+-----------------
+
+The product's stack drops M8 and M9 for die cost. A set-up script, run by
+make, derives the seven-layer technology from the installed kit into the
+build folder:
+
+* the technology LEF without M8, M9, V7, V8, V9 and Pad and without their
+  vias and via rules, with ``RESISTANCE RPERSQ`` added for M1 to M7 and a
+  resistance for each cut, taken from the platform's own RC settings (per-um
+  resistance times minimum width), because the drop analysis reads
+  resistance from the LEF
+* the routing-layer limits (signals on M2 to M7)
+* the extraction rules without M8 and M9
+* the KLayout layer map and technology file
+
+Only those two layers and their vias are removed, so the kit's DRC and LVS
+decks run unchanged. No kit file is copied into the repository.
+
+Memories
+--------
+
+``fakeram_256x128`` is 16.72 x 84 um. Its Liberty is typical only (218 ps
+clock to output, 50 ps setup and hold), so sign-off derates it by 10% and
+every timing figure through it is an estimate. It has no GDS and is a black
+box in DRC and LVS. Its shipped behavioural model ORs writes and drives X on
+idle cycles, so the project keeps its own model, and the read register loads
+only in the cycle after a read.
+
+Verification
+------------
+
+The interface specification, the review table and two Murphi models come
+before the RTL. The models are run by ``make model`` outside CI.
+
+* The message model covers credits with the senders' reset, the slot life
+  cycle with generations, a descriptor waiting on a busy slot, release,
+  drain, last request and reload, hash-mask writes, and the APB request and
+  acknowledge handshake under each reset alone.
+* The pipeline model covers I1 to the SRAM write cycle by cycle with the
+  FIFO, the four candidates of I3, the two replay entries, the drain
+  reservation, the owed credit count, the completion count and the release
+  queue. It runs at 2 ports, 2 banks and 2 slots, with tiles of a few beats
+  and 2 credits per port, the smallest size at which beats collide on a bank
+  and a drain reservation. It leaves out beat data, which it tracks as beat
+  identities, and the FIFO depth of 8. It checks credit conservation, that
+  every beat is held exactly once and written once to its own bank, that no
+  port starves, and that every sent beat is written and every complete tile
+  released.
+
+A transaction-level reference model in the bench predicts every row, release
+and error flag. The self-checking top-level bench is written from the
+interface specification, independently of the RTL, and its runs take under
+40 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - run
+     - content
+   * - ``workload``
+     - sustained gathered traffic from 8 senders with the drain at the same
+       average rate, figures for intake, drain and latency, activity for
+       power
+   * - ``strided``
+     - strided traffic, and slots completing together released in ascending
+       order
+   * - ``conflicts``
+     - bank conflicts, drain reservations in successive cycles, hash masks,
+       and mask writes around the last drain request
+   * - ``errors``
+     - every error flag in its check order, refused drain requests, and the
+       clearing of each flag
+   * - ``reload``
+     - reloads in and after the cycle of the last drain request, FIFO pops
+       meeting I2 drops on one port, and a reload behind a late drain
+   * - ``core_reset``
+     - core reset alone in mid-traffic, senders released at c12, generations
+       reused after it, and the first access after it
+   * - ``apb_reset``
+     - APB reset alone in mid-access, abandoned writes, and the first access
+       after it
+   * - ``both_resets``
+     - both resets together and overlapping in either order
+   * - ``reset_sweep``
+     - each reset, and both, in each cycle of an APB transfer
+   * - ``registers``
+     - the register map, slot fields in each state, read-only and unmapped
+       accesses
+   * - ``random``
+     - a random mix of traffic, errors and register accesses
+
+The bench prints ``FIGURE intake_beats_per_cycle`` and
+``FIGURE drain_beats_per_cycle`` in the workload run and
+``FIGURE drain_latency_cycles`` in every run that drains. The goals are at
+least 5.0 beats per cycle for both and a latency of at most 9 cycles (8 by
+design).
+
+Project scripts cover what the sign-off command does not: a scan shift
+simulation through every chain, a four-state simulation in which no control
+output is unknown after reset, the SLVT share, the grid track share per
+layer, and a floorplan check (utilization, keep-outs, pin sides, macro
+orientation, chains, routing layers). The block is one flat level, so its
+timing is the flat timing and no separate run is needed.
+
+Risks
+-----
+
+#. Static drop at 3% with M7 as the top layer and the track limits on the
+   grid.
+#. Throughput margin of 3 to 7% at 16 banks.
+#. Congestion in the bands and channels with seven layers, and pin escape in
+   the strips.
+#. The I3 loop at 714 ps.
+#. Sign-off run time and memory at 85,000 cells and 16 macros.
+#. SRAM input hold, met by the early SRAM clock rather than by buffers.
