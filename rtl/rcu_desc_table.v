@@ -1,0 +1,190 @@
+// Descriptor table and slot states of the 32 tile slots.
+module rcu_desc_table #(
+  parameter NUM_BANKS = 16
+) (
+  input          clk,
+  input          rst_n,
+
+  input          desc_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  [63:0]  desc_data,               // reserved bits are ignored
+  /* verilator lint_on UNUSEDSIGNAL */
+  output         desc_ready,
+
+  input  [39:0]  lookup_slot,
+  output [15:0]  lookup_state,
+  output [31:0]  lookup_gen,
+  output [79:0]  lookup_base,
+  output [63:0]  lookup_count,
+
+  input  [4:0]   drain_slot,
+  output [1:0]   drain_state,
+  output [9:0]   drain_base,
+  output [7:0]   drain_count,
+  input          drain_free,
+  input  [4:0]   drain_free_slot,
+
+  input  [31:0]  release_set,
+  output [31:0]  slot_arm,
+  output [31:0]  slot_armed,
+  output [31:0]  slot_released,
+  output [255:0] slot_count,
+
+  input  [4:0]   reg_slot,
+  output [1:0]   reg_state,
+  output [3:0]   reg_gen,
+  output [7:0]   reg_count,
+  output [9:0]   reg_base,
+
+  output         ev_desc_armed,
+  output reg     ev_desc_count,
+  output reg     ev_desc_range
+);
+
+  localparam [1:0] FREE     = 2'd0;
+  localparam [1:0] ARMED    = 2'd1;
+  localparam [1:0] RELEASED = 2'd2;
+
+  localparam integer STORE_ROWS = 32 * NUM_BANKS;
+  localparam [10:0]  STORE_END  = STORE_ROWS[10:0];
+
+  // TABLE
+  wire [63:0]  state_all;
+  wire [127:0] gen_all;
+  wire [319:0] base_all;
+  wire [255:0] count_all;
+
+  // DESCRIPTOR INPUT REGISTER
+  reg       desc_pending;
+  reg [4:0] desc_slot;
+  reg [3:0] desc_gen;
+  reg [9:0] desc_base;
+  reg [7:0] desc_count;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      desc_pending <= 1'b0;
+    else
+      desc_pending <= desc_valid;
+  end
+
+  always @(posedge clk) begin
+    desc_slot  <= desc_data[4:0];
+    desc_gen   <= desc_data[11:8];
+    desc_base  <= desc_data[25:16];
+    desc_count <= desc_data[39:32];
+  end
+
+  // CHECKS
+  // The loader keeps the accepted descriptor on the pins in the ready cycle, so the
+  // input register holds it for two more cycles. Both copies are skipped.
+  reg  desc_ready_q;
+  reg  desc_done_q;
+  wire desc_check = desc_pending & ~desc_ready_q & ~desc_done_q;
+
+  wire [4:0]  desc_rows  = desc_count[7:3] + {4'd0, |desc_count[2:0]};
+  wire [10:0] desc_end   = {1'b0, desc_base} + {6'd0, desc_rows};
+  wire        count_bad  = (desc_count == 8'd0) | (desc_count > 8'd128);
+  wire        range_bad  = desc_end > STORE_END;
+  wire        slot_free  = state_all[2*desc_slot +: 2] == FREE;
+
+  wire desc_refuse = desc_check & (count_bad | range_bad);
+  wire desc_accept = desc_check & ~count_bad & ~range_bad & slot_free;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      desc_ready_q <= 1'b0;
+      desc_done_q  <= 1'b0;
+    end else begin
+      desc_ready_q <= desc_accept | desc_refuse;
+      desc_done_q  <= desc_ready_q;
+    end
+  end
+
+  assign desc_ready    = desc_ready_q & rst_n;
+  assign ev_desc_armed = desc_ready_q & ~ev_desc_count & ~ev_desc_range;
+
+  // EVENTS
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ev_desc_count   <= 1'b0;
+      ev_desc_range   <= 1'b0;
+    end else begin
+      ev_desc_count   <= desc_check & count_bad;
+      ev_desc_range   <= desc_check & ~count_bad & range_bad;
+    end
+  end
+
+  // SLOT UPDATE
+  genvar s;
+  generate
+    for (s = 0; s < 32; s = s + 1) begin : g_slot
+      localparam [4:0] SLOT = s;
+
+      wire arm  = desc_accept & (desc_slot == SLOT);
+      wire free = drain_free & (drain_free_slot == SLOT);
+
+      reg [1:0] state;
+      reg [3:0] gen;
+      reg [9:0] base;
+      reg [7:0] count;
+
+      always @(posedge clk) begin
+        if (!rst_n)
+          state <= FREE;
+        else if (arm)
+          state <= ARMED;
+        else if (release_set[s])
+          state <= RELEASED;
+        else if (free)
+          state <= FREE;
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          gen   <= 4'd0;
+          base  <= 10'd0;
+          count <= 8'd0;
+        end else if (arm) begin
+          gen   <= desc_gen;
+          base  <= desc_base;
+          count <= desc_count;
+        end
+      end
+
+      assign slot_arm[s]          = arm;
+      assign slot_armed[s]        = state == ARMED;
+      assign slot_released[s]     = state == RELEASED;
+
+      assign state_all[2*s +: 2]  = state;
+      assign gen_all[4*s +: 4]    = gen;
+      assign base_all[10*s +: 10] = base;
+      assign count_all[8*s +: 8]  = count;
+    end
+  endgenerate
+
+  assign slot_count = count_all;
+
+  // READ PORTS
+  genvar p;
+  generate
+    for (p = 0; p < 8; p = p + 1) begin : g_lookup
+      wire [4:0] slot = lookup_slot[5*p +: 5];
+
+      assign lookup_state[2*p +: 2]  = state_all[2*slot +: 2];
+      assign lookup_gen[4*p +: 4]    = gen_all[4*slot +: 4];
+      assign lookup_base[10*p +: 10] = base_all[10*slot +: 10];
+      assign lookup_count[8*p +: 8]  = count_all[8*slot +: 8];
+    end
+  endgenerate
+
+  assign drain_state = state_all[2*drain_slot +: 2];
+  assign drain_base  = base_all[10*drain_slot +: 10];
+  assign drain_count = count_all[8*drain_slot +: 8];
+
+  assign reg_state = state_all[2*reg_slot +: 2];
+  assign reg_gen   = gen_all[4*reg_slot +: 4];
+  assign reg_count = count_all[8*reg_slot +: 8];
+  assign reg_base  = base_all[10*reg_slot +: 10];
+
+endmodule
