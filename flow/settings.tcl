@@ -1,0 +1,84 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_dir $::env(TECH_DIR)
+set tech_lef $tech_dir/asap7_7m_tech.lef
+set tech_layers $tech_dir/layers.tcl
+set tech_tracks $tech_dir/tracks.tcl
+set tech_rcx $tech_dir/rcx_7m.rules
+set macro_lef $platform_dir/lef/fakeram_256x128.lef
+set macro_lib $lib_dir/fakeram_256x128.lib
+set site asap7sc7p5t
+
+# Liberty files of one corner (SS, TT or FF), flavours in the order given.
+proc corner_libs {corner flavours} {
+    set libs {}
+    foreach flavour $flavours {
+        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            lappend libs $::lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_${date}.lib.gz
+        }
+        lappend libs $::lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+    }
+    return $libs
+}
+
+proc cell_lefs {flavours} {
+    set tags {LVT L SLVT SL RVT R}
+    lmap flavour $flavours {
+        format %s/lef/asap7sc7p5t_28_%s_1x_220121a.lef $::platform_dir [dict get $tags $flavour]
+    }
+}
+
+# LIBRARY CELLS
+# LVT is the base flavour and SLVT serves late paths. DFFHQx4 and DFFLQx4 have
+# no scan twin, so flops must map to DFFHQNx1 for the scan swap.
+set flavours {LVT SLVT}
+set dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    SDF* ICG*
+    DFFHQx4* DFFLQx4* DFFLQN*
+}
+set tap_master TAPCELL_ASAP7_75t_L
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set fill_masters {
+    FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+    DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+    DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+}
+
+# SYNTHESIS
+set synth_corner SS
+
+# FLOORPLAN
+set utilization 0.56
+set aspect 2.0
+set core_margin 1.08
+set channel_width 7.5
+set macro_halo 1.0
+set mouth_depth 6.0
+set edge_strip 14.0
+set pin_layer_side M4
+set pin_layer_north M5
+set pin_corner_clear 2.0
+
+# PLACEMENT
+set place_density 0.62
+set place_pad 1
+
+# CLOCK TREE
+# Times are in ps, the unit of the cell libraries.
+set cts_wire_layer M5
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+set sram_clock_lead {30 40}
+set hold_margin 10
+set setup_margin 0
+
+# ROUTING
+set route_adjustment 0.25
+set route_min_layer M2
+set route_max_layer M7
+set clock_min_layer M4

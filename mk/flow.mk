@@ -1,0 +1,88 @@
+# IMPLEMENTATION FLOW
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_TOP := rcu
+FLOW_RUN := $(BUILD)/rcu
+NUM_BANKS ?= 16
+FLOW_SDC ?= constraints/rcu_func.sdc
+STAGE_TIMEOUT ?= 7200
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/open.tcl flow/report.tcl
+
+# CONTENT STAMPS
+# A stage's stamp is named by a hash of its scripts, the settings of its part
+# of flow/settings.tcl, its options and the hash of the stage before it. A
+# stage reruns when any of these change, whatever the file dates say, and so
+# does every stage after it.
+settings_hash = $(shell awk -v part="$(1)" '/^# [A-Z ]+$$/ { on = ($$0 == "# " part) } on' flow/settings.tcl | sha1sum | cut -c1-16)
+content_hash = $(shell (echo '$(2)'; cat $(1) 2>/dev/null || echo missing $(1)) | sha1sum | cut -c1-16)
+
+SETTINGS_BASE := $(call settings_hash,PLATFORM) $(call settings_hash,LIBRARY CELLS)
+synth_HASH := $(call content_hash,$(RTL_FILES) $(SDC_FILES) $(IMPL_TOOL_INPUTS),\
+    $(RTL_FILES) NUM_BANKS=$(NUM_BANKS) $(FLOW_SDC) $(SETTINGS_BASE) $(call settings_hash,SYNTHESIS) $(IMPL_TOOL_WORDS))
+synth_STAMP := $(FLOW_RUN)/synth/stamp.$(synth_HASH)
+synth_NETLIST := $(FLOW_RUN)/synth/$(FLOW_TOP).v
+
+FLOW_ENV = FLOW_HOME=$(FLOW_HOME) TECH_DIR=$(abspath $(TECH_DIR)) \
+    FLOW_SETTINGS=$(abspath flow/settings.tcl) FLOW_SCRIPTS=$(abspath flow) \
+    FLOW_TOP=$(FLOW_TOP) FLOW_SDC="$(abspath $(FLOW_SDC))" FLOW_THREADS=$(LAYOUT_THREADS)
+
+# SYNTHESIS
+$(synth_STAMP): | $(TECH_STAMP)
+	rm -rf $(FLOW_RUN)/synth
+	mkdir -p $(FLOW_RUN)/synth
+	$(FLOW_ENV) SYNTH_OUT=$(abspath $(FLOW_RUN)/synth) SYNTH_TOP=$(FLOW_TOP) NUM_BANKS=$(NUM_BANKS) \
+	    SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC="$(FLOW_SDC)" \
+	    timeout $(STAGE_TIMEOUT) $(SYNTH_RUN) > $(FLOW_RUN)/synth/synth.log 2>&1 \
+	    || { tail -20 $(FLOW_RUN)/synth/synth.log; exit 1; }
+	grep -h "cells$$" $(FLOW_RUN)/synth/cells.rpt | head -1
+	touch $@
+
+# LAYOUT STAGES
+# layout_stage NAME, SCRIPT, STAGE BEFORE, FILES, WORDS
+define layout_stage
+$(1)_HASH := $$(call content_hash,flow/$(2).tcl $(FLOW_COMMON) $(4),$$($(3)_HASH) $(5) LAYOUT_THREADS=$(LAYOUT_THREADS))
+$(1)_STAMP := $(FLOW_RUN)/$(1)/stamp.$$($(1)_HASH)
+$(1)_DB := $(FLOW_RUN)/$(1)/$(FLOW_TOP).odb
+$$($(1)_STAMP): | $$($(3)_STAMP)
+	rm -rf $(FLOW_RUN)/$(1)
+	mkdir -p $(FLOW_RUN)/$(1)
+	$$(FLOW_ENV) FLOW_IN="$$(if $$($(3)_DB),$$(abspath $$($(3)_DB)))" FLOW_NETLIST=$$(abspath $$(synth_NETLIST)) \
+	    FLOW_OUT=$$(abspath $$($(1)_DB)) FLOW_REPORTS=$$(abspath $(FLOW_RUN)/$(1)/reports) \
+	    timeout $$(STAGE_TIMEOUT) $$(LAYOUT_RUN) flow/$(2).tcl > $(FLOW_RUN)/$(1)/$(1).log 2>&1 \
+	    || { tail -20 $(FLOW_RUN)/$(1)/$(1).log; exit 1; }
+	touch $$@
+endef
+
+$(eval $(call layout_stage,floorplan,floorplan,synth,flow/pins.tcl,$(TECH_HASH) $(SETTINGS_BASE) $(call settings_hash,FLOORPLAN) $(call settings_hash,ROUTING)))
+$(eval $(call layout_stage,grid,pdn,floorplan,scripts/feed_lattice.tcl scripts/power_sources.tcl,))
+$(eval $(call layout_stage,scan_swap,scan_swap,grid,,))
+$(eval $(call layout_stage,place,place,scan_swap,flow/pins.tcl,$(call settings_hash,PLACEMENT)))
+$(eval $(call layout_stage,scan_stitch,scan_stitch,place,,))
+$(eval $(call layout_stage,detail_place,detail_place,scan_stitch,,))
+$(eval $(call layout_stage,cts,cts,detail_place,,$(call settings_hash,CLOCK TREE)))
+$(eval $(call layout_stage,route_global,route_global,cts,,))
+$(eval $(call layout_stage,route_detail,route_detail,route_global,,))
+$(eval $(call layout_stage,final,finish,route_detail,,))
+
+# TARGETS
+.PHONY: synth floorplan place cts route final picture
+synth: $(synth_STAMP)
+floorplan: $(grid_STAMP)
+place: $(detail_place_STAMP)
+cts: $(cts_STAMP)
+route: $(route_detail_STAMP)
+final: $(final_STAMP)
+
+# Picture of the last DEF of a stage, PICTURE_STAGE=detail_place by default.
+PICTURE_STAGE ?= detail_place
+PICTURE_WIDTH ?= 1200
+picture:
+	test -f $(FLOW_RUN)/$(PICTURE_STAGE)/$(FLOW_TOP).def
+	$(FLOW_ENV) FLOW_DEF=$(abspath $(FLOW_RUN)/$(PICTURE_STAGE)/$(FLOW_TOP).def) \
+	    FLOW_PICTURE=$(abspath $(FLOW_RUN)/$(PICTURE_STAGE)/$(FLOW_TOP).png) FLOW_PICTURE_SUPPLY=false \
+	    FLOW_PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(FLOW_RUN)/$(PICTURE_STAGE)/picture.log 2>&1 \
+	    || { tail -20 $(FLOW_RUN)/$(PICTURE_STAGE)/picture.log; exit 1; }
+	@echo $(FLOW_RUN)/$(PICTURE_STAGE)/$(FLOW_TOP).png
