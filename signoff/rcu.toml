@@ -54,3 +54,8 @@ reason = "scan chains are stitched by location after global placement; the RTL t
 what = "unread_input"
 names = ["apb_pprot"]
 reason = "APB4 protection attribute; the block grants every access alike"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[5]", "desc_data[6]", "desc_data[7]", "desc_data[12]", "desc_data[13]", "desc_data[14]", "desc_data[15]", "desc_data[26]", "desc_data[27]", "desc_data[28]", "desc_data[29]", "desc_data[30]", "desc_data[31]", "desc_data[40]", "desc_data[41]", "desc_data[42]", "desc_data[43]", "desc_data[44]", "desc_data[45]", "desc_data[46]", "desc_data[47]", "desc_data[48]", "desc_data[49]", "desc_data[50]", "desc_data[51]", "desc_data[52]", "desc_data[53]", "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
+reason = "reserved descriptor fields, ignored as the interface specifies"
