@@ -1,0 +1,200 @@
+Protocol models
+===============
+
+We check the block's protocols with two explicit-state Murphi models in
+``model/``. The message model covers the credit, slot, drain and APB
+handshake protocols as messages between independent agents. The pipeline
+model covers the ingress path from I2 to the SRAM write cycle by cycle,
+including the replay queue and the drain reservation. Both are run at the
+smallest size at which requests collide.
+
+``make model`` generates each verifier with rumur, compiles it with
+``-O2 -mcx16`` and runs it on 4 threads. The target fails on an error
+trace, a failed invariant, assertion or liveness property, a deadlock, or a
+run longer than 300 s. It is not part of CI.
+
+Results
+-------
+
+=========  ==========================================  ===========  ===========  ========  ========
+Model      Size                                        States       Rules fired  Run time  Result
+=========  ==========================================  ===========  ===========  ========  ========
+message    1 slot, 2 ports, 1 credit each, tiles of    17,108,208   116,063,160  168 s     no error
+           1 or 2 beats, 3 generations, 1-bit hash
+pipeline   2 ports, 2 banks, 2 slots of 2 beats,       698,049      6,098,651    43 s      no error
+           2 credits and FIFO entries per port
+=========  ==========================================  ===========  ===========  ========  ========
+
+Run times are wall-clock on 4 threads of the shared build machine. Fields
+that hold no information in a state (empty queue entries, the slot's
+generation and count while FREE, the bridge's hold registers once request
+and acknowledge agree) are undefined, so they do not multiply the states.
+
+Message model
+-------------
+
+Each agent is a set of rules that fire in any order. These agents are
+modeled: the senders of two ingress ports, the ingress logic with its owed
+credit counters, the descriptor loader, the slot table with the store of one
+slot, the compute tile that takes releases and sends drain requests, an APB
+master, the APB bridge in ``pclk`` and its core side in ``clk``. The request
+and acknowledge toggles cross through synchronizers modeled as channels that
+update at any time and are cleared by the reset of their destination.
+
+A message that a state does not expect is an error. Examples are a beat
+arriving with the FIFO full, a credit that would take a sender past its
+capacity, a release while the compute tile still holds the slot, a drain of
+a slot that is not RELEASED, and an acknowledge for which the core did not
+carry out the request.
+
+Both resets can be asserted at any point. ``rst_n`` clears the core, the
+senders' credits and their pending returns, the compute tile's drain state,
+and the bridge's request toggle and acknowledge synchronizer. Its two
+synchronized copies release independently in ``clk`` and ``pclk``. The
+senders leave their credit reset one by one, and the first credit pulse
+waits until every sender is out of it. ``presetn`` clears only the bridge
+state machine and abandons the master's access. A held descriptor survives
+a core reset and is accepted after it.
+
+The following properties are checked:
+
+- Credits are conserved on every port: sender credits, credits in flight,
+  beats in the block and owed credits add up to the capacity.
+- Ownership: a beat is written only into an ARMED slot of its own
+  generation, a stale beat is never written and a beat of the armed tile is
+  never dropped.
+- Data: every lane of a drained row was written by the tile being drained,
+  under the hash mask that the drain uses.
+- Order: a slot is RELEASED only with every lane written, and no row is
+  read before release. The hash mask changes only while no written data is
+  resident.
+- APB: every request is carried out once, and an access ends with the
+  response of its own request.
+- Progress: once resets stop, every armed tile can be drained, every held
+  descriptor accepted and every APB access ended (a liveness property).
+
+Left out of the message model:
+
+- The ingress pipeline. A beat is looked up, written or dropped in one step,
+  and its credit is owed in that step.
+- Beat and descriptor range errors, and drain requests that end in an error.
+  The compute tile sends drain requests only for a slot that it has seen
+  released and has one request outstanding.
+- Event counters, ``ERR_STATUS`` and every register except ``HASH_MASK``.
+- Generation wrap. An assumption discards states in which a stale beat
+  waiting in the block matches a slot generation that has come round again,
+  since the FIFO empties long before 16 reloads.
+- Reset lengths in cycles. The model takes the minimum reset length as an
+  ordering: the ``pclk`` copy of the core reset releases only after the
+  bridge has ended its access.
+
+Pipeline model
+--------------
+
+Every rule is one ``clk`` cycle, with the inputs of that cycle as
+parameters: a beat or a stale beat per port, the drain reservation for the
+next cycle and the reload of a released slot. A beat enters I2 with its
+lookup result. A stale beat is dropped there and its credit is owed. The
+FIFO holds 2 decoded entries per port, and I3 offers the oldest of replay
+0, replay 1, FIFO 0 and FIFO 1 whose bank is not reserved, with replay
+entries always first. Each bank grants by round robin and registers the
+grant. A FIFO loser moves to a free replay entry and is popped, or stays in
+the FIFO when both entries are full. The completion count is taken from the
+registered grants in I4, completed slots enter the release queue in slot
+order, and ``release_valid`` is registered from the queue head. The SRAM
+write is at the end of I5.
+
+Beat lane ``l`` of slot ``s`` goes to bank ``(s + l) mod 2``, so the two
+slots collide on both banks. The drain reserves at most one bank per cycle,
+freely chosen, but never the same bank for more than two cycles in a row.
+
+The following properties are checked:
+
+- Credits are conserved on every port, including a FIFO pop and an I2 drop
+  in one cycle, which add two owed credits against one pulse per cycle.
+- Every beat that was sent is held in exactly one pipeline register, FIFO or
+  replay entry until it is written, and is written exactly once, in its own
+  bank.
+- The FIFO never holds more than its capacity, and the owed count never
+  exceeds the credits.
+- ``release_valid`` is high only after the SRAM write of the tile's last
+  beat.
+- A port that holds queued beats waits at most 5 cycles without a grant.
+  With a limit of 4 the model gives a trace, so 5 is the exact bound at
+  this size and reservation pattern.
+
+Left out of the pipeline model:
+
+- I0 and I1, the descriptor handshake and the drain itself. A released slot
+  is reloaded in one step once its release has been seen.
+- The data path. The write-out register and the replay data follow the
+  offered beat in the RTL, and the model tracks beat identities only.
+- The case in which a FIFO loser stays in the FIFO because both replay
+  entries are full. At this size it cannot be reached, because it needs
+  both replay entries on a reserved bank, and so four beats for one bank in
+  flight. With 4 beats per tile the run had passed 14 million states after
+  10 minutes and was stopped. The bench covers this case.
+
+Findings and decisions
+----------------------
+
+Neither model finds an error in the protocol as specified. Writing them
+forced these decisions, which the interface specification states:
+
+- The drain latches h(R) in the same step in which it schedules the request
+  and frees the slot. A hash write can then be accepted before the last
+  row is read without changing that row.
+- A reload can arm the slot while the last row's read is still in flight,
+  so the row's data belongs to the old tile until the read. The message
+  model relies on the write path being longer than the read path: a beat of
+  the reloaded tile reaches its SRAM write at n+7 at the earliest, after the
+  read at n+5.
+- The bridge's hold registers (address, write data) are not cleared by
+  ``presetn``. A request that is in flight across an APB reset is still
+  carried out with its own data, and the bridge waits for its acknowledge
+  before the next access.
+- The core's read-data register has no reset, so the bridge must take it
+  only after its own acknowledge. The model makes the register undefined at
+  every new request to catch a read of an older response.
+- The ``pclk`` copy of the core reset must stay asserted until the bridge
+  has ended a held access with PSLVERR.
+- Credits start only when every sender is out of its credit reset.
+- The FIFO must be able to remove entry 1 ahead of entry 0, because FIFO 1
+  is offered when FIFO 0's bank is reserved.
+- The release queue register places ``release_valid`` in the cycle after
+  the last SRAM write at the earliest. A release taken straight from the
+  completion count would come one cycle early.
+
+Counterexamples and bench tests
+-------------------------------
+
+To confirm that each property can fail, we ran the models with one rule of
+the design changed. Each trace below repeats a review case or a hazard and
+names the bench test that should repeat it.
+
+===================================  =========================  =====  ==========================================
+Rule changed                         Failing property           Steps  Bench test
+===================================  =========================  =====  ==========================================
+owed count adds one credit per       credits conserved          5      A beat on a port followed one cycle later
+cycle                                                                  by a stale beat, so the FIFO pop and the
+                                                                       I2 drop fall in one cycle. The port must
+                                                                       receive two ``in_credit`` pulses.
+release taken from the completion    release before the last    7      Two beats of one tile back to back on one
+count without the queue register     write                             port. ``release_valid`` must not come
+                                                                       before the cycle after the last write.
+drain read takes the hash mask at    row lane under another     19     Hash write issued in each cycle after
+the read                             hash                              the last drain request, row data checked.
+bridge toggles not cleared by the    request carried out twice  13     Hash write, core reset alone, then a read
+core reset                                                             of ``HASH_MASK``, which must return 0.
+senders keep their credits through   credits conserved          10     Core reset alone in mid-traffic, with the
+``rst_n``                                                              sender model resetting its credits.
+bridge starts an access before       acknowledge without the    12     ``presetn`` in each cycle of a read, and a
+request and acknowledge agree        access                            read in the first cycle after it.
+===================================  =========================  =====  ==========================================
+
+While the message model was written, its first hash-mask invariant failed on
+a trace in which the loader's reload armed the slot before the last row was
+read. The invariant was too strong, but the trace is the case of a reload
+sent right behind the last drain request. The bench sends the reload in the
+same cycle as the last drain request and one cycle after it, and checks the
+row data.
