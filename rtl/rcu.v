@@ -50,12 +50,30 @@ module rcu #(
 
   // RESET
   wire core_rst_n;
+  wire west_output_rst_n;                // handshake outputs at the west edge
+  wire east_output_rst_n;                // handshake outputs at the east edge
 
   rcu_reset_sync u_core_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_rst_n)
+  );
+
+  // The handshake outputs take the reset from synchronizers of their own next to the pins, so
+  // the path to each output is a flop and a gate rather than the whole core reset tree.
+  rcu_reset_sync u_west_output_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (west_output_rst_n)
+  );
+
+  rcu_reset_sync u_east_output_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (east_output_rst_n)
   );
 
   // INGRESS PORTS
@@ -67,6 +85,7 @@ module rcu #(
   wire [63:0]            lookup_count;
   wire [9:0]             hash_mask;
   wire [NUM_BANKS-1:0]   res_mask;
+  wire [8*NUM_BANKS-1:0] res_mask_port;
   wire [8*NUM_BANKS-1:0] res_addr;
   wire [8*NUM_BANKS-1:0] request;
   wire [7:0]             grant;
@@ -91,6 +110,7 @@ module rcu #(
       rcu_ingress #(.NUM_BANKS(NUM_BANKS)) u_ingress (
         .clk            (clk),
         .rst_n          (core_rst_n),
+        .output_rst_n   (west_output_rst_n),
         .scan_en        (scan_en),
         .in_valid       (in_valid[p]),
         .in_tag         (in_tag[16*p+15:16*p]),
@@ -103,7 +123,7 @@ module rcu #(
         .lookup_base    (lookup_base[10*p+9:10*p]),
         .lookup_count   (lookup_count[8*p+7:8*p]),
         .hash_mask      (hash_mask),
-        .res_mask       (res_mask),
+        .res_mask       (res_mask_port[NUM_BANKS*p+NUM_BANKS-1:NUM_BANKS*p]),
         .request        (request[NUM_BANKS*p+NUM_BANKS-1:NUM_BANKS*p]),
         .grant          (grant[p]),
         .write_address  (write_address[8*p+7:8*p]),
@@ -143,6 +163,7 @@ module rcu #(
   rcu_desc_table #(.NUM_BANKS(NUM_BANKS)) u_desc_table (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .output_rst_n    (west_output_rst_n),
     .desc_valid      (desc_valid),
     .desc_data       (desc_data),
     .desc_ready      (desc_ready),
@@ -226,6 +247,7 @@ module rcu #(
   rcu_drain #(.NUM_BANKS(NUM_BANKS)) u_drain (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .output_rst_n    (east_output_rst_n),
     .scan_en         (scan_en),
     .drain_req_valid (drain_req_valid),
     .drain_req_slot  (drain_req_slot),
@@ -239,6 +261,7 @@ module rcu #(
     .free_slot       (drain_free_slot),
     .hash_mask       (hash_mask),
     .res_mask        (res_mask),
+    .res_mask_port   (res_mask_port),
     .res_addr        (res_addr),
     .bank_rdata      (bank_read_data),
     .drain_row_valid (drain_row_valid),
@@ -253,6 +276,7 @@ module rcu #(
   rcu_complete u_complete (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .output_rst_n  (east_output_rst_n),
     .scan_en       (scan_en),
     .grant_valid   (grant_valid),
     .grant_slot    (grant_slot),

@@ -134,18 +134,25 @@ module rcu_apb (
 
   // The address is taken into the core clock first, so the register read mux is
   // timed within clk. Write data and strobes stay held in pclk until the acknowledge.
+  // Read data comes one cycle after acc_valid, and the acknowledge waits for it.
   reg  request_seen;
+  reg  request_read;
+  reg  read_valid;
   wire request_new = request_clk ^ request_seen;
 
   always @(posedge clk) begin
     if (!core_rst_n) begin
       request_seen <= 1'b0;
+      request_read <= 1'b0;
       acc_valid    <= 1'b0;
+      read_valid   <= 1'b0;
       acknowledge  <= 1'b0;
     end else begin
       request_seen <= request_clk;
+      request_read <= request_seen;
       acc_valid    <= request_new;
-      acknowledge  <= request_seen;
+      read_valid   <= acc_valid;
+      acknowledge  <= request_read;
     end
   end
 
@@ -158,10 +165,13 @@ module rcu_apb (
 
   // Read data is held until the next request, so it needs no reset.
   always @(posedge clk) begin
-    if (acc_valid) begin
+    if (acc_valid)
+      err_q <= acc_err;
+  end
+
+  always @(posedge clk) begin
+    if (read_valid)
       rdata_q <= acc_rdata;
-      err_q   <= acc_err;
-    end
   end
 
 endmodule

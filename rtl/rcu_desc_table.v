@@ -4,6 +4,7 @@ module rcu_desc_table #(
 ) (
   input          clk,
   input          rst_n,
+  input          output_rst_n,           // gates desc_ready only
 
   input          desc_valid,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -46,7 +47,7 @@ module rcu_desc_table #(
   localparam [1:0] RELEASED = 2'd2;
 
   localparam integer STORE_ROWS = 32 * NUM_BANKS;
-  localparam [10:0]  STORE_END  = STORE_ROWS[10:0];
+  localparam [4:0]   END_BLOCK  = STORE_ROWS[9:5];
 
   // TABLE
   wire [63:0]  state_all;
@@ -55,11 +56,18 @@ module rcu_desc_table #(
   wire [255:0] count_all;
 
   // DESCRIPTOR INPUT REGISTER
-  reg       desc_pending;
-  reg [4:0] desc_slot;
-  reg [3:0] desc_gen;
-  reg [9:0] desc_base;
-  reg [7:0] desc_count;
+  // The slot is decoded and the count checked ahead of the register, so each
+  // slot's write enable depends on its own state only. The store ends on a
+  // 32-row block, so the range check adds the rows to the low five base bits
+  // only. Each group of eight slots has its own copy of the check.
+  reg        desc_pending;
+  reg [31:0] desc_select;
+  reg [3:0]  desc_gen;
+  reg [9:0]  desc_base;
+  reg [7:0]  desc_count;
+
+  wire [7:0] count_in = desc_data[39:32];
+  wire [4:0] block_in = desc_data[25:21];
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -69,27 +77,66 @@ module rcu_desc_table #(
   end
 
   always @(posedge clk) begin
-    desc_slot  <= desc_data[4:0];
-    desc_gen   <= desc_data[11:8];
-    desc_base  <= desc_data[25:16];
-    desc_count <= desc_data[39:32];
+    desc_select <= 32'd1 << desc_data[4:0];
+    desc_gen    <= desc_data[11:8];
+    desc_base   <= desc_data[25:16];
+    desc_count  <= count_in;
   end
 
   // CHECKS
   // The loader keeps the accepted descriptor on the pins in the ready cycle, so the
   // input register holds it for two more cycles. Both copies are skipped.
-  reg  desc_ready_q;
-  reg  desc_done_q;
-  wire desc_check = desc_pending & ~desc_ready_q & ~desc_done_q;
+  reg        desc_ready_q;
+  reg        desc_done_q;
+  wire [3:0] group_ok;
+  wire       count_bad;
+  wire       range_bad;
 
-  wire [4:0]  desc_rows  = desc_count[7:3] + {4'd0, |desc_count[2:0]};
-  wire [10:0] desc_end   = {1'b0, desc_base} + {6'd0, desc_rows};
-  wire        count_bad  = (desc_count == 8'd0) | (desc_count > 8'd128);
-  wire        range_bad  = desc_end > STORE_END;
-  wire        slot_free  = state_all[2*desc_slot +: 2] == FREE;
+  genvar g;
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : g_check
+      reg       pending;
+      reg       count_illegal;
+      reg [4:0] rows;
+      reg [4:0] offset;                 // base row within its block
+      reg       above_end;              // base row in a block past the store
+      reg       at_end;                 // in the block at the store end
+      reg       below_end;              // in the last block of the store
+
+      always @(posedge clk) begin
+        if (!rst_n)
+          pending <= 1'b0;
+        else
+          pending <= desc_valid;
+      end
+
+      always @(posedge clk) begin
+        count_illegal <= (count_in == 8'd0) | (count_in > 8'd128);
+        rows      <= count_in[7:3] + {4'd0, |count_in[2:0]};
+        offset    <= desc_data[20:16];
+        above_end <= block_in > END_BLOCK;
+        at_end    <= block_in == END_BLOCK;
+        below_end <= block_in == END_BLOCK - 5'd1;
+      end
+
+      wire [5:0] block_sum = {1'b0, offset} + {1'b0, rows};
+      wire       range_illegal = above_end | (at_end & (block_sum != 6'd0)) | (below_end & (block_sum > 6'd32));
+
+      assign group_ok[g] = pending & ~desc_ready_q & ~desc_done_q & ~count_illegal & ~range_illegal;
+
+      if (g == 0) begin : g_first
+        assign count_bad = count_illegal;
+        assign range_bad = range_illegal;
+      end
+    end
+  endgenerate
+
+  wire desc_check    = desc_pending & ~desc_ready_q & ~desc_done_q;
+  wire [31:0] slot_free;
+  wire free_selected = |(slot_free & desc_select);
 
   wire desc_refuse = desc_check & (count_bad | range_bad);
-  wire desc_accept = desc_check & ~count_bad & ~range_bad & slot_free;
+  wire desc_accept = group_ok[0] & free_selected;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -101,7 +148,7 @@ module rcu_desc_table #(
     end
   end
 
-  assign desc_ready    = desc_ready_q & rst_n;
+  assign desc_ready    = desc_ready_q & output_rst_n;
   assign ev_desc_armed = desc_ready_q & ~ev_desc_count & ~ev_desc_range;
 
   // EVENTS
@@ -121,10 +168,11 @@ module rcu_desc_table #(
     for (s = 0; s < 32; s = s + 1) begin : g_slot
       localparam [4:0] SLOT = s;
 
-      wire arm  = desc_accept & (desc_slot == SLOT);
+      reg [1:0] state;
+
+      wire arm  = group_ok[s/8] & desc_select[s] & (state == FREE);
       wire free = drain_free & (drain_free_slot == SLOT);
 
-      reg [1:0] state;
       reg [3:0] gen;
       reg [9:0] base;
       reg [7:0] count;
@@ -153,6 +201,7 @@ module rcu_desc_table #(
       end
 
       assign slot_arm[s]          = arm;
+      assign slot_free[s]         = state == FREE;
       assign slot_armed[s]        = state == ARMED;
       assign slot_released[s]     = state == RELEASED;
 

@@ -4,6 +4,7 @@ module rcu_drain #(
 ) (
   input                          clk,
   input                          rst_n,
+  input                          output_rst_n,   // gates drain_row_valid and drain_row_error only
   input                          scan_en,
 
   input                          drain_req_valid,
@@ -20,6 +21,7 @@ module rcu_drain #(
 
   input  [9:0]                   hash_mask,
   output reg [NUM_BANKS-1:0]     res_mask,
+  output reg [8*NUM_BANKS-1:0]   res_mask_port,  // one copy per ingress port, port p in [N*p +: N]
   output [NUM_BANKS*8-1:0]       res_addr,
   input  [NUM_BANKS*128-1:0]     bank_rdata,
 
@@ -150,6 +152,10 @@ module rcu_drain #(
           row_banks[j] = 1'b1;
   end
 
+  // The crossbar and every ingress port take their own copy of the reservation,
+  // because the ports use it early in the arbitration cycle.
+  wire [NUM_BANKS-1:0] res_banks = {NUM_BANKS{look_valid & ~look_error}} & row_banks;
+
   reg               res_valid;
   reg               res_error;
   reg [2:0]         res_hash;
@@ -159,11 +165,13 @@ module rcu_drain #(
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      res_valid <= 1'b0;
-      res_mask  <= {NUM_BANKS{1'b0}};
+      res_valid     <= 1'b0;
+      res_mask      <= {NUM_BANKS{1'b0}};
+      res_mask_port <= {8*NUM_BANKS{1'b0}};
     end else begin
-      res_valid <= look_valid;
-      res_mask  <= {NUM_BANKS{look_valid & ~look_error}} & row_banks;
+      res_valid     <= look_valid;
+      res_mask      <= res_banks;
+      res_mask_port <= {8{res_banks}};
     end
   end
 
@@ -309,7 +317,7 @@ module rcu_drain #(
     end
   endgenerate
 
-  assign drain_row_valid = row_valid_q & rst_n;
-  assign drain_row_error = row_error_q & rst_n;
+  assign drain_row_valid = row_valid_q & output_rst_n;
+  assign drain_row_error = row_error_q & output_rst_n;
 
 endmodule

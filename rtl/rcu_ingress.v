@@ -4,6 +4,7 @@ module rcu_ingress #(
 ) (
   input                      clk,
   input                      rst_n,
+  input                      output_rst_n,      // gates in_credit only
   input                      scan_en,
 
   input                      in_valid,
@@ -36,8 +37,8 @@ module rcu_ingress #(
 );
 
   localparam BANK_BITS = (NUM_BANKS > 16) ? 5 : (NUM_BANKS > 8) ? 4 : 3;
+  localparam QUADS = NUM_BANKS / 4;
   localparam ENTRY_BITS = NUM_BANKS + 8 + 5 + 128;   // bank one-hot, address, slot, data
-  localparam ADDRESS_LSB = NUM_BANKS;
   localparam [1:0] SLOT_ARMED = 2'd1;
 
   integer j;
@@ -60,8 +61,9 @@ module rcu_ingress #(
   end
 
   // I1 LOOKUP AND CHECKS
-  reg  [3:0] held;                          // credits the sender holds
-  wire       credit_ok = |held;
+  reg  [3:0] held;                          // credits the sender holds, less the last pulse
+  reg        credit;
+  wire       credit_ok = (|held) | credit;
   wire [3:0] tag_generation = i0_tag[15:12];
   wire [6:0] tag_beat = i0_tag[6:0];
   wire       stale = (lookup_state != SLOT_ARMED) | (lookup_gen != tag_generation);
@@ -138,12 +140,14 @@ module rcu_ingress #(
   wire                  push = i1_valid & ~i1_violation & ~drop_return;
 
   // CREDIT FIFO
-  reg  [7:0] write_pointer;                 // one-hot
-  reg  [7:0] read_pointer;                  // one-hot
-  reg  [7:0] data_pointer;                  // copy of read_pointer for the wide data select
-  reg  [7:0] occupancy;                     // thermometer, bit k set when more than k entries
-  wire [7:0] next_pointer = {read_pointer[6:0], read_pointer[7]};
-  wire [7:0] next_data_pointer = {data_pointer[6:0], data_pointer[7]};
+  // Entries hold the whole decoded beat. The bank vectors of the two oldest entries are also kept
+  // in head registers, so the requests start at flops and no pointer mux sits in the I3 loop.
+  reg  [7:0]           write_pointer;       // one-hot
+  reg  [7:0]           read_pointer;        // one-hot, selects the bank vectors of entries 2 and 3
+  reg  [7:0]           data_pointer;        // copy of read_pointer for the wide data select
+  reg  [7:0]           occupancy;           // thermometer, bit k set when more than k entries
+  reg  [NUM_BANKS-1:0] head_bank_0;
+  reg  [NUM_BANKS-1:0] head_bank_1;
   wire [ENTRY_BITS*8-1:0] fifo_entries;
 
   genvar e;
@@ -161,117 +165,236 @@ module rcu_ingress #(
 
   localparam REST_BITS = ENTRY_BITS - NUM_BANKS;
 
-  reg  [NUM_BANKS-1:0] bank_fifo_0;
-  reg  [NUM_BANKS-1:0] bank_fifo_1;
+  wire [7:0] read_pointer_2 = {read_pointer[5:0], read_pointer[7:6]};
+  wire [7:0] read_pointer_3 = {read_pointer[4:0], read_pointer[7:5]};
+  wire [7:0] data_pointer_1 = {data_pointer[6:0], data_pointer[7]};
+
+  reg  [NUM_BANKS-1:0] bank_fifo_2;
+  reg  [NUM_BANKS-1:0] bank_fifo_3;
   reg  [REST_BITS-1:0] rest_fifo_0;
   reg  [REST_BITS-1:0] rest_fifo_1;
 
-  // The bank vectors start the arbitration loop, so they get a pointer of their own and the
-  // wide data select does not load it.
   always @(*) begin
-    bank_fifo_0 = {NUM_BANKS{1'b0}};
-    bank_fifo_1 = {NUM_BANKS{1'b0}};
+    bank_fifo_2 = {NUM_BANKS{1'b0}};
+    bank_fifo_3 = {NUM_BANKS{1'b0}};
     rest_fifo_0 = {REST_BITS{1'b0}};
     rest_fifo_1 = {REST_BITS{1'b0}};
     for (j = 0; j < 8; j = j + 1) begin
-      bank_fifo_0 = bank_fifo_0 | ({NUM_BANKS{read_pointer[j]}} & fifo_entries[ENTRY_BITS*j +: NUM_BANKS]);
-      bank_fifo_1 = bank_fifo_1 | ({NUM_BANKS{next_pointer[j]}} & fifo_entries[ENTRY_BITS*j +: NUM_BANKS]);
+      bank_fifo_2 = bank_fifo_2 | ({NUM_BANKS{read_pointer_2[j]}} & fifo_entries[ENTRY_BITS*j +: NUM_BANKS]);
+      bank_fifo_3 = bank_fifo_3 | ({NUM_BANKS{read_pointer_3[j]}} & fifo_entries[ENTRY_BITS*j +: NUM_BANKS]);
       rest_fifo_0 = rest_fifo_0 | ({REST_BITS{data_pointer[j]}} & fifo_entries[ENTRY_BITS*j+NUM_BANKS +: REST_BITS]);
-      rest_fifo_1 = rest_fifo_1 | ({REST_BITS{next_data_pointer[j]}} & fifo_entries[ENTRY_BITS*j+NUM_BANKS +: REST_BITS]);
+      rest_fifo_1 = rest_fifo_1 | ({REST_BITS{data_pointer_1[j]}} & fifo_entries[ENTRY_BITS*j+NUM_BANKS +: REST_BITS]);
     end
   end
 
-  wire [ENTRY_BITS-1:0] fifo_first = {rest_fifo_0, bank_fifo_0};
-  wire [ENTRY_BITS-1:0] fifo_second = {rest_fifo_1, bank_fifo_1};
+  // Bank vector at each of the first four places after this cycle's push. A place at or past
+  // the occupancy can only be filled by the beat that I2 pushes now.
+  wire [NUM_BANKS-1:0] bank_place_0 = occupancy[0] ? head_bank_0 : bank_select;
+  wire [NUM_BANKS-1:0] bank_place_1 = occupancy[1] ? head_bank_1 : bank_select;
+  wire [NUM_BANKS-1:0] bank_place_2 = occupancy[2] ? bank_fifo_2 : bank_select;
+  wire [NUM_BANKS-1:0] bank_place_3 = occupancy[3] ? bank_fifo_3 : bank_select;
 
   // REPLAY QUEUE
-  reg  [1:0]            replay_valid;
-  reg                   replay_older;       // index of the older entry while both are valid
-  wire                  replay_free = ~(&replay_valid);
-  wire [ENTRY_BITS-1:0] replay_first;
-  wire [ENTRY_BITS-1:0] replay_second;
+  // The bank vectors are kept in age order. The data stays in two fixed entries, and
+  // replay_older_slot tells which of them holds the older beat.
+  reg  [1:0]           replay_count;        // thermometer
+  reg                  replay_older_slot;
+  reg  [NUM_BANKS-1:0] replay_bank_older;
+  reg  [NUM_BANKS-1:0] replay_bank_younger;
+  wire                 replay_free = ~replay_count[1];
+  wire [REST_BITS-1:0] replay_rest_0;
+  wire [REST_BITS-1:0] replay_rest_1;
 
-  // A free entry loads the FIFO head every cycle. Only its valid bit waits for the grant.
-  rcu_gated_register #(.WIDTH(ENTRY_BITS)) u_replay_0 (
+  // A free entry loads the FIFO head every cycle. Only the count waits for the grant.
+  wire load_slot_0 = replay_count[0] ? (replay_free & replay_older_slot) : ~replay_older_slot;
+  wire load_slot_1 = replay_count[0] ? (replay_free & ~replay_older_slot) : replay_older_slot;
+
+  rcu_gated_register #(.WIDTH(REST_BITS)) u_replay_0 (
     .clk         (clk),
     .test_enable (scan_en),
-    .enable      (~replay_valid[0]),
-    .d           (fifo_first),
-    .q           (replay_first)
+    .enable      (load_slot_0),
+    .d           (rest_fifo_0),
+    .q           (replay_rest_0)
   );
 
-  rcu_gated_register #(.WIDTH(ENTRY_BITS)) u_replay_1 (
+  rcu_gated_register #(.WIDTH(REST_BITS)) u_replay_1 (
     .clk         (clk),
     .test_enable (scan_en),
-    .enable      (replay_valid[0] & ~replay_valid[1]),
-    .d           (fifo_first),
-    .q           (replay_second)
+    .enable      (load_slot_1),
+    .d           (rest_fifo_0),
+    .q           (replay_rest_1)
   );
+
+  wire [REST_BITS-1:0] rest_older = replay_older_slot ? replay_rest_1 : replay_rest_0;
+  wire [REST_BITS-1:0] rest_younger = replay_older_slot ? replay_rest_0 : replay_rest_1;
 
   // I3 CANDIDATE CHOICE
-  wire [NUM_BANKS-1:0] bank_replay_0 = replay_first[NUM_BANKS-1:0];
-  wire [NUM_BANKS-1:0] bank_replay_1 = replay_second[NUM_BANKS-1:0];
+  wire valid_older = replay_count[0];
+  wire valid_younger = replay_count[1];
+  wire valid_fifo_0 = occupancy[0];
+  wire valid_fifo_1 = occupancy[1] & replay_free;
 
-  wire ready_replay_0 = replay_valid[0] & ~(|(bank_replay_0 & res_mask));
-  wire ready_replay_1 = replay_valid[1] & ~(|(bank_replay_1 & res_mask));
-  wire ready_fifo_0 = occupancy[0] & ~(|(bank_fifo_0 & res_mask));
-  wire ready_fifo_1 = occupancy[1] & replay_free & ~(|(bank_fifo_1 & res_mask));
+  // The drain reserves whole quads of banks, because a row starts at a multiple of four banks
+  // and covers eight. One mask bit per quad therefore decides whether a candidate is ready.
+  wire [QUADS-1:0] res_quad;
+  wire [QUADS-1:0] quad_older;
+  wire [QUADS-1:0] quad_younger;
+  wire [QUADS-1:0] quad_fifo_0;
+  wire [QUADS-1:0] quad_fifo_1;
 
-  wire pick_replay_0 = ready_replay_0 & (~ready_replay_1 | ~replay_older);
-  wire pick_replay_1 = ready_replay_1 & (~ready_replay_0 | replay_older);
-  wire pick_fifo_0 = ready_fifo_0 & ~ready_replay_0 & ~ready_replay_1;
-  wire pick_fifo_1 = ready_fifo_1 & ~ready_fifo_0 & ~ready_replay_0 & ~ready_replay_1;
-  wire offer = ready_replay_0 | ready_replay_1 | ready_fifo_0 | ready_fifo_1;
+  genvar k;
+  generate
+    for (k = 0; k < QUADS; k = k + 1) begin : g_quad
+      assign res_quad[k] = res_mask[4*k];
+      assign quad_older[k] = |replay_bank_older[4*k+3:4*k];
+      assign quad_younger[k] = |replay_bank_younger[4*k+3:4*k];
+      assign quad_fifo_0[k] = |head_bank_0[4*k+3:4*k];
+      assign quad_fifo_1[k] = |head_bank_1[4*k+3:4*k];
+    end
+  endgenerate
 
-  wire [ENTRY_BITS-1:0] offered_entry = ({ENTRY_BITS{pick_replay_0}} & replay_first)
-                                      | ({ENTRY_BITS{pick_replay_1}} & replay_second)
-                                      | ({ENTRY_BITS{pick_fifo_0}} & fifo_first)
-                                      | ({ENTRY_BITS{pick_fifo_1}} & fifo_second);
+  wire ready_older = valid_older & ~(|(quad_older & res_quad));
+  wire ready_younger = valid_younger & ~(|(quad_younger & res_quad));
+  wire ready_fifo_0 = valid_fifo_0 & ~(|(quad_fifo_0 & res_quad));
+  wire ready_fifo_1 = valid_fifo_1 & ~(|(quad_fifo_1 & res_quad));
 
-  assign request = offered_entry[NUM_BANKS-1:0];
+  wire pick_older = ready_older;
+  wire pick_younger = ready_younger & ~ready_older;
+  wire pick_fifo_0 = ready_fifo_0 & ~ready_older & ~ready_younger;
+  wire pick_fifo_1 = ready_fifo_1 & ~ready_fifo_0 & ~ready_older & ~ready_younger;
+  wire offer = ready_older | ready_younger | ready_fifo_0 | ready_fifo_1;
 
-  // I3 UPDATE ON THE GRANT
-  // FIFO 0 moves into a free replay entry in every cycle in which it is not granted, so its credit
-  // returns early. FIFO 1 is offered only while a replay entry is free, which lets FIFO 0 move out
-  // of its way, so no entry ever leaves from the middle of the FIFO.
-  wire move = occupancy[0] & replay_free & ~(pick_fifo_0 & grant);
-  wire pop_two = pick_fifo_1 & grant;
-  wire pop_one = ((pick_fifo_0 & grant) | move) & ~pop_two;
+  // A reserved bank clears its own request bit, so a candidate waits only on the readiness of
+  // the older ones and the oldest waits on none.
+  assign request = ~res_mask & (({NUM_BANKS{valid_older}} & replay_bank_older)
+                              | ({NUM_BANKS{valid_younger & ~ready_older}} & replay_bank_younger)
+                              | ({NUM_BANKS{valid_fifo_0 & ~ready_older & ~ready_younger}} & head_bank_0)
+                              | ({NUM_BANKS{valid_fifo_1 & ~ready_older & ~ready_younger & ~ready_fifo_0}} & head_bank_1));
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      replay_valid <= 2'b00;
-      replay_older <= 1'b0;
+  wire [REST_BITS-1:0] offered_rest = ({REST_BITS{pick_older}} & rest_older)
+                                    | ({REST_BITS{pick_younger}} & rest_younger)
+                                    | ({REST_BITS{pick_fifo_0}} & rest_fifo_0)
+                                    | ({REST_BITS{pick_fifo_1}} & rest_fifo_1);
+
+  // NEXT STATE FOR EACH GRANT OUTCOME
+  // Every register that depends on the grant has both next values formed from registers, and
+  // the grant only selects one. FIFO 0 moves into a free replay entry in every cycle in which
+  // it is not granted, so its credit returns early. FIFO 1 is offered only while a replay entry
+  // is free, which lets FIFO 0 move out of its way, so no entry leaves from the middle.
+  wire move_kept = occupancy[0] & replay_free;
+  wire move_granted = move_kept & ~pick_fifo_0;
+  wire pop_one_kept = move_kept;
+  wire pop_two_granted = pick_fifo_1;
+  wire pop_one_granted = (pick_fifo_0 | move_granted) & ~pick_fifo_1;
+  wire replay_leaves = pick_older | pick_younger;
+
+  wire [7:0] occupancy_pushed = push ? {occupancy[6:0], 1'b1} : occupancy;
+  wire [7:0] read_pointer_1 = {read_pointer[6:0], read_pointer[7]};
+  wire [7:0] data_pointer_2 = {data_pointer[5:0], data_pointer[7:6]};
+
+  // FIFO, not granted
+  wire [7:0]           occupancy_kept = pop_one_kept ? {1'b0, occupancy_pushed[7:1]} : occupancy_pushed;
+  wire [7:0]           read_pointer_kept = pop_one_kept ? read_pointer_1 : read_pointer;
+  wire [7:0]           data_pointer_kept = pop_one_kept ? data_pointer_1 : data_pointer;
+  wire [NUM_BANKS-1:0] head_bank_0_kept = pop_one_kept ? bank_place_1 : bank_place_0;
+  wire [NUM_BANKS-1:0] head_bank_1_kept = pop_one_kept ? bank_place_2 : bank_place_1;
+
+  // FIFO, granted
+  reg  [7:0]           occupancy_granted;
+  reg  [7:0]           read_pointer_granted;
+  reg  [7:0]           data_pointer_granted;
+  reg  [NUM_BANKS-1:0] head_bank_0_granted;
+  reg  [NUM_BANKS-1:0] head_bank_1_granted;
+
+  always @(*) begin
+    if (pop_two_granted) begin
+      occupancy_granted = {2'b00, occupancy_pushed[7:2]};
+      read_pointer_granted = read_pointer_2;
+      data_pointer_granted = data_pointer_2;
+      head_bank_0_granted = bank_place_2;
+      head_bank_1_granted = bank_place_3;
+    end else if (pop_one_granted) begin
+      occupancy_granted = {1'b0, occupancy_pushed[7:1]};
+      read_pointer_granted = read_pointer_1;
+      data_pointer_granted = data_pointer_1;
+      head_bank_0_granted = bank_place_1;
+      head_bank_1_granted = bank_place_2;
     end else begin
-      replay_valid[0] <= (replay_valid[0] & ~(pick_replay_0 & grant)) | (move & ~replay_valid[0]);
-      replay_valid[1] <= (replay_valid[1] & ~(pick_replay_1 & grant)) | (move & replay_valid[0] & ~replay_valid[1]);
-      if (move)
-        replay_older <= ~replay_valid[0] & (replay_valid[1] | replay_older);
+      occupancy_granted = occupancy_pushed;
+      read_pointer_granted = read_pointer;
+      data_pointer_granted = data_pointer;
+      head_bank_0_granted = bank_place_0;
+      head_bank_1_granted = bank_place_1;
     end
   end
 
-  wire [7:0] occupancy_pushed = push ? {occupancy[6:0], 1'b1} : occupancy;
+  // Replay queue, both outcomes
+  wire [1:0]           replay_count_kept = {replay_count[1] | (replay_count[0] & move_kept), replay_count[0] | move_kept};
+  wire [1:0]           replay_count_granted = replay_leaves ? {1'b0, replay_count[1] | move_granted}
+                                                            : {replay_count[1] | (replay_count[0] & move_granted), replay_count[0] | move_granted};
+  wire [NUM_BANKS-1:0] replay_bank_older_kept = replay_count[0] ? replay_bank_older : head_bank_0;
+  wire [NUM_BANKS-1:0] replay_bank_after_older = replay_count[1] ? replay_bank_younger : head_bank_0;
+  wire [NUM_BANKS-1:0] replay_bank_older_granted = pick_older ? replay_bank_after_older : replay_bank_older_kept;
+
+  // Credits, both outcomes
+  // The owed count and the sender's credits are settled one cycle late from the registered pops
+  // and pulse, so that no adder follows the grant.
+  reg  [3:0] owed_settled;
+  reg  [1:0] popped;                        // FIFO entries popped in the last cycle
+  wire [3:0] owed = owed_settled + {2'd0, popped} - {3'd0, credit};
+  wire [3:0] owed_base = owed + {3'd0, drop_return};
+  wire       pulse_kept = credit_enable & (pop_one_kept | (|owed_base));
+  wire       pulse_granted = credit_enable & (pop_one_granted | pop_two_granted | (|owed_base));
+
+  // I3 UPDATE ON THE GRANT
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      occupancy <= 8'h00;
+      read_pointer <= 8'h01;
+      data_pointer <= 8'h01;
+      head_bank_0 <= {NUM_BANKS{1'b0}};
+      head_bank_1 <= {NUM_BANKS{1'b0}};
+      replay_count <= 2'b00;
+      replay_older_slot <= 1'b0;
+      replay_bank_older <= {NUM_BANKS{1'b0}};
+      popped <= 2'b00;
+      credit <= 1'b0;
+    end else if (grant) begin
+      occupancy <= occupancy_granted;
+      read_pointer <= read_pointer_granted;
+      data_pointer <= data_pointer_granted;
+      head_bank_0 <= head_bank_0_granted;
+      head_bank_1 <= head_bank_1_granted;
+      replay_count <= replay_count_granted;
+      replay_older_slot <= replay_older_slot ^ pick_older;
+      replay_bank_older <= replay_bank_older_granted;
+      popped <= {pop_two_granted, pop_one_granted};
+      credit <= pulse_granted;
+    end else begin
+      occupancy <= occupancy_kept;
+      read_pointer <= read_pointer_kept;
+      data_pointer <= data_pointer_kept;
+      head_bank_0 <= head_bank_0_kept;
+      head_bank_1 <= head_bank_1_kept;
+      replay_count <= replay_count_kept;
+      replay_bank_older <= replay_bank_older_kept;
+      popped <= {1'b0, pop_one_kept};
+      credit <= pulse_kept;
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 8'h01;
-      read_pointer <= 8'h01;
-      data_pointer <= 8'h01;
-      occupancy <= 8'h00;
+      replay_bank_younger <= {NUM_BANKS{1'b0}};
+      owed_settled <= 4'd8;
+      held <= 4'd0;
     end else begin
       if (push)
         write_pointer <= {write_pointer[6:0], write_pointer[7]};
-      if (pop_two) begin
-        read_pointer <= {read_pointer[5:0], read_pointer[7:6]};
-        data_pointer <= {data_pointer[5:0], data_pointer[7:6]};
-        occupancy <= {2'b00, occupancy_pushed[7:2]};
-      end else if (pop_one) begin
-        read_pointer <= next_pointer;
-        data_pointer <= next_data_pointer;
-        occupancy <= {1'b0, occupancy_pushed[7:1]};
-      end else begin
-        occupancy <= occupancy_pushed;
-      end
+      replay_bank_younger <= replay_count[1] ? replay_bank_younger : head_bank_0;
+      owed_settled <= owed_base;
+      held <= held + {3'd0, credit} - {3'd0, accept};
     end
   end
 
@@ -282,7 +405,7 @@ module rcu_ingress #(
     .clk         (clk),
     .test_enable (scan_en),
     .enable      (offer),
-    .d           (offered_entry[ENTRY_BITS-1:ADDRESS_LSB]),
+    .d           (offered_rest),
     .q           (write_out)
   );
 
@@ -306,36 +429,7 @@ module rcu_ingress #(
     end
   end
 
-  // CREDIT RETURN
-  // The owed count for each possible number of pops is formed ahead of the grant, which then
-  // only selects one of them.
-  reg  [3:0] owed;
-  reg        credit;
-  wire [3:0] owed_base = owed + {3'd0, drop_return};
-  wire [3:0] owed_one = owed_base + 4'd1;
-  wire [3:0] owed_two = owed_base + 4'd2;
-  wire       pulse_none = credit_enable & (|owed_base);
-  wire       pulse = credit_enable & (pop_one | pop_two | (|owed_base));
-  wire [3:0] held_kept = held - {3'd0, accept};
-  wire [3:0] held_raised = held_kept + 4'd1;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      owed <= 4'd8;
-      credit <= 1'b0;
-      held <= 4'd0;
-    end else begin
-      credit <= pulse;
-      if (pop_two)
-        owed <= owed_two - {3'd0, credit_enable};
-      else if (pop_one)
-        owed <= owed_one - {3'd0, credit_enable};
-      else
-        owed <= owed_base - {3'd0, pulse_none};
-      held <= pulse ? held_raised : held_kept;
-    end
-  end
-
-  assign in_credit = credit & rst_n;
+  // CREDIT OUTPUT
+  assign in_credit = credit & output_rst_n;
 
 endmodule

@@ -13,7 +13,7 @@ module rcu_regs #(
   input      [31:0] acc_wdata,            // bits 31:10 are written to no register
   input      [3:0]  acc_strb,
   /* verilator lint_on UNUSEDSIGNAL */
-  output reg [31:0] acc_rdata,
+  output reg [31:0] acc_rdata,            // valid in the cycle after acc_valid
   output            acc_err,
 
   output reg [9:0]  hash_mask,
@@ -144,6 +144,8 @@ module rcu_regs #(
   wire refused = desc_count_q | desc_range_q;
 
   // INCREMENTS
+  // The sums are registered before the add, so the counters trail their events
+  // by a few cycles.
   reg [4:0] count_dropped;
   reg [3:0] count_written;
   reg [3:0] count_replays;
@@ -162,6 +164,37 @@ module rcu_regs #(
 
   wire [2:0] count_other = {2'd0, refused} + {2'd0, drain_state_q} + {2'd0, drain_range_q} + {2'd0, hash_busy_q};
 
+  reg [4:0] dropped_q;
+  reg [3:0] written_sum_q;
+  reg [3:0] replays_q;
+  reg [2:0] other_q;
+  reg       armed_sum_q;
+  reg       refused_q;
+  reg       released_sum_q;
+  reg       drained_sum_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      dropped_q      <= 5'd0;
+      written_sum_q  <= 4'd0;
+      replays_q      <= 4'd0;
+      other_q        <= 3'd0;
+      armed_sum_q    <= 1'b0;
+      refused_q      <= 1'b0;
+      released_sum_q <= 1'b0;
+      drained_sum_q  <= 1'b0;
+    end else begin
+      dropped_q      <= count_dropped;
+      written_sum_q  <= count_written;
+      replays_q      <= count_replays;
+      other_q        <= count_other;
+      armed_sum_q    <= armed_q;
+      refused_q      <= refused;
+      released_sum_q <= released_q;
+      drained_sum_q  <= drained_q;
+    end
+  end
+
   reg [4:0] increment [0:7];
 
   always @(posedge clk) begin
@@ -175,14 +208,14 @@ module rcu_regs #(
       increment[6] <= 5'd0;
       increment[7] <= 5'd0;
     end else begin
-      increment[0] <= {1'b0, count_written};
-      increment[1] <= count_dropped;
-      increment[2] <= {1'b0, count_replays};
-      increment[3] <= {4'd0, armed_q};
-      increment[4] <= {4'd0, refused};
-      increment[5] <= {4'd0, released_q};
-      increment[6] <= {4'd0, drained_q};
-      increment[7] <= count_dropped + {2'd0, count_other};
+      increment[0] <= {1'b0, written_sum_q};
+      increment[1] <= dropped_q;
+      increment[2] <= {1'b0, replays_q};
+      increment[3] <= {4'd0, armed_sum_q};
+      increment[4] <= {4'd0, refused_q};
+      increment[5] <= {4'd0, released_sum_q};
+      increment[6] <= {4'd0, drained_sum_q};
+      increment[7] <= dropped_q + {2'd0, other_q};
     end
   end
 
@@ -197,6 +230,10 @@ module rcu_regs #(
       clear_q <= write_clear;
   end
 
+  // The carry out of the low byte selects a stored copy of the upper bits plus one.
+  // The copy is refreshed a byte at a time and is exact two counting edges after a
+  // carry. An increment is at most 31, so the low byte takes at least eight such
+  // edges to carry again.
   wire [255:0] counter_all;
 
   genvar c;
@@ -204,7 +241,11 @@ module rcu_regs #(
     for (c = 0; c < 8; c = c + 1) begin : g_counter
       wire        enable = ~rst_n | clear_q | (increment[c] != 5'd0);
       wire        gated_clk;
-      reg  [31:0] value;
+      reg  [7:0]  low;
+      reg  [23:0] high;
+      reg  [23:0] high_up;
+      wire [8:0]  low_sum = {1'b0, low} + {4'd0, increment[c]};
+      reg  [1:0]  bytes_full;           // high[7:0], high[15:0] all ones at the last edge
 
       rcu_clock_gate u_gate (
         .clk         (clk),
@@ -214,36 +255,63 @@ module rcu_regs #(
       );
 
       always @(posedge gated_clk) begin
-        if (!rst_n | clear_q)
-          value <= 32'd0;
-        else
-          value <= value + {27'd0, increment[c]};
+        if (!rst_n | clear_q) begin
+          low        <= 8'd0;
+          high       <= 24'd0;
+          high_up    <= 24'd1;
+          bytes_full <= 2'd0;
+        end else begin
+          low        <= low_sum[7:0];
+          high       <= low_sum[8] ? high_up : high;
+          high_up    <= {high[23:16] + {7'd0, bytes_full[1]}, high[15:8] + {7'd0, bytes_full[0]}, high[7:0] + 8'd1};
+          bytes_full <= {&high[15:0], &high[7:0]};
+        end
       end
 
-      assign counter_all[32*c +: 32] = value;
+      assign counter_all[32*c +: 32] = {high, low};
     end
   endgenerate
 
   // READ DATA
+  // The word is selected and registered in the access cycle, and the bridge takes
+  // it in the next one.
+  reg [31:0] slot_word_q;
+  reg [31:0] counter_q;
+  reg [31:0] control_q;
+  reg        in_slots_q;
+  reg        in_counters_q;
+  reg        in_control_q;
+  reg [31:0] control_word;
+
   always @(*) begin
-    acc_rdata = 32'd0;
-    if (in_slots) begin
-      if (acc_addr[0])
-        acc_rdata = {22'd0, reg_base};
-      else
-        acc_rdata = {8'd0, reg_written, reg_count, reg_gen, 2'd0, reg_state};
-    end else if (in_counters) begin
-      acc_rdata = counter_all[32*acc_addr[2:0] +: 32];
-    end else begin
-      case (acc_addr)
-        ADDR_ID:            acc_rdata = {16'h5243, 8'd32, BANKS};
-        ADDR_HASH_MASK:     acc_rdata = {22'd0, hash_mask};
-        ADDR_ERR_STATUS:    acc_rdata = {24'd0, err_status};
-        ADDR_SLOT_BUSY:     acc_rdata = slot_busy;
-        ADDR_SLOT_RELEASED: acc_rdata = slot_released;
-        default:            acc_rdata = 32'd0;
-      endcase
-    end
+    case (acc_addr[2:0])
+      ADDR_ID[2:0]:            control_word = {16'h5243, 8'd32, BANKS};
+      ADDR_HASH_MASK[2:0]:     control_word = {22'd0, hash_mask};
+      ADDR_ERR_STATUS[2:0]:    control_word = {24'd0, err_status};
+      ADDR_SLOT_BUSY[2:0]:     control_word = slot_busy;
+      ADDR_SLOT_RELEASED[2:0]: control_word = slot_released;
+      default:                 control_word = 32'd0;
+    endcase
+  end
+
+  always @(posedge clk) begin
+    slot_word_q   <= acc_addr[0] ? {22'd0, reg_base} : {8'd0, reg_written, reg_count, reg_gen, 2'd0, reg_state};
+    counter_q     <= counter_all[32*acc_addr[2:0] +: 32];
+    control_q     <= control_word;
+    in_slots_q    <= in_slots;
+    in_counters_q <= in_counters;
+    in_control_q  <= in_control;
+  end
+
+  always @(*) begin
+    if (in_slots_q)
+      acc_rdata = slot_word_q;
+    else if (in_counters_q)
+      acc_rdata = counter_q;
+    else if (in_control_q)
+      acc_rdata = control_q;
+    else
+      acc_rdata = 32'd0;
   end
 
 endmodule
