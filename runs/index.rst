@@ -28,3 +28,13 @@ where a path meets an SRAM, so those are estimates.
      - not routed
      - 84,984
      - 57.3%
+   * - :doc:`r02_i3_loop`
+     - 2ab6829
+     - placement
+     - +16.2
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - 91,428
+     - not recorded
