@@ -9,7 +9,8 @@ covers it. Rows 12 to 15 come from a later reading of the same plan and were
 fixed in the same way.
 
 Bench runs are named by their plusarg (``+test=NAME``). The message model and
-the pipeline model are the two Murphi models run by ``make model``.
+the pipeline model are the two Murphi models run by ``make model``, described
+in the *Ulundi-RCU protocol models*.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +62,7 @@ the pipeline model are the two Murphi models run by ``make model``.
      - medium
      - h(R) is computed at n+2 and carried with the drain command to n+7.
      - ``+test=conflicts`` (mask write in each cycle around the last drain
-       request, row data checked)
+       request, row data checked), message model
    * - 5
      - A core reset alone cleared the core's toggles but not the bridge's.
        After the release the core replayed the last held write, and a read
@@ -181,7 +182,7 @@ the pipeline model are the two Murphi models run by ``make model``.
        c12.
      - ``+test=core_reset`` (four senders leave their credit reset at c12),
        bench check that no credit pulse is sampled before c16 after every
-       reset
+       reset, message model (senders leave their credit reset one by one)
 
 Checked without a fault
 -----------------------

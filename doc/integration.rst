@@ -105,6 +105,24 @@ leaves the APB state machine running, and ``presetn`` alone clears the APB
 state machine and keeps every core register. The *Ulundi-RCU interface*,
 section Resets, gives the full effect of each.
 
+Inside the block ``rst_n`` feeds three ``clk`` synchronizers: one for the
+core and one at each edge for the handshake outputs there (``in_credit`` and
+``desc_ready`` on the west, ``release_valid``, ``drain_row_valid`` and
+``drain_row_error`` on the east). They can release one cycle apart, and
+every handshake output stays low for at least two cycles after the core
+reset releases.
+
+The handshake outputs fall asynchronously with their reset, and the block's
+constraints bound these paths:
+
+* ``in_credit``, ``desc_ready``, ``release_valid``, ``drain_row_valid`` and
+  ``drain_row_error`` fall within 1 ns of ``rst_n`` falling
+* ``apb_pready`` and ``apb_pslverr`` fall within one ``pclk`` period (5 ns)
+  of ``presetn`` falling
+
+A neighbour can therefore still sample one of them high at the first edge
+after its reset falls.
+
 Modes
 -----
 

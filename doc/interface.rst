@@ -239,9 +239,9 @@ cycle of ``in_credit[p]`` high, so a port gets at most one credit per cycle.
 
 * The block owes a credit for every beat that it takes, whether the beat is
   written or dropped for a stale generation or a range error. It keeps a
-  count of credits owed per port (0 to 8). Two credits can fall due on one
-  port in one cycle (a FIFO pop and a drop). Both are counted, and the
-  pulses leave one per cycle while the count is not zero.
+  count of credits owed per port (0 to 8). Up to three credits can fall due
+  on one port in one cycle (two beats leaving the FIFO and a drop). All are
+  counted, and the pulses leave one per cycle while the count is not zero.
 * A beat sent while the sender holds no credit is a credit violation. It is
   dropped, ``ERR_STATUS.CREDIT`` is set, and no credit is returned for it.
 * While ``rst_n`` is low the sender holds its credit count at zero. The
@@ -336,7 +336,11 @@ including the whole of a core reset.
 * A completed transfer of a well-formed descriptor therefore means that the
   slot is ARMED. Beats of the new tile sampled after the completing edge are
   checked against the new entry.
-* The loader must not rely on more than one descriptor every three cycles.
+* The loader samples ``desc_ready`` high two edges after the descriptor is
+  first sampled at the earliest. The port ignores the descriptor sampled at
+  the edge that raises ``desc_ready`` and at the edge at which the loader
+  samples it, because the loader still presents the descriptor just taken.
+  The port therefore takes at most one descriptor every three cycles.
 * A descriptor held across a core reset is taken after the reset as a new
   one.
 
@@ -422,10 +426,11 @@ A slot goes RELEASED when its written-beat count reaches its expected count.
 ``release_valid`` is then high for one cycle with ``release_slot``. A release
 leaves no earlier than the cycle after the SRAM write of the tile's last beat.
 
-Releases wait in a queue and leave one per cycle, in order of completion.
-Slots that complete in the same cycle leave in ascending slot order. The
-compute tile may request rows of a slot from the cycle after it samples the
-release.
+Releases wait in a queue and leave in order of completion. Slots that
+complete in the same cycle form a batch and leave on consecutive cycles in
+ascending slot order. Between two batches there is at least one cycle
+without a release. The compute tile may request rows of a slot from the
+cycle after it samples the release.
 
 Drain port
 ----------
@@ -438,9 +443,12 @@ every request sampled outside a core reset is taken.
 * Lane b of the row carries beat 8*row+b of the tile, whatever bank holds
   it. Lanes whose beat index is at or above the slot's count read as zero.
 * Rows of a RELEASED slot can be requested in any order, repeated or
-  skipped. The request with ``drain_req_last`` frees the slot once it is
-  scheduled, one cycle after it is sampled. Requests for the slot sampled
-  after it see the new state.
+  skipped. The request with ``drain_req_last`` frees the slot. A request
+  for the slot sampled at any later edge, the next one included, is refused
+  with ``DRAIN_STATE``.
+* For a last request sampled at edge n, a descriptor for the same slot is
+  written no earlier than edge n+3, and the loader samples ``desc_ready`` at
+  edge n+4 at the earliest.
 * Every row returns the tile's data as it was at release, even when the slot
   is freed and reloaded while the row is in flight.
 
@@ -464,9 +472,13 @@ APB registers
 
 The APB4 port is a slave on ``pclk``. Every register except the bridge's own
 state is in the core domain, so an access crosses into ``clk`` and back and
-takes a variable number of wait states (a few ``pclk`` cycles). The access
-is decided in the core at one ``clk`` edge, so a register read is a snapshot
-of one cycle.
+takes a variable number of wait states. The access is decided in the core at
+one ``clk`` edge, so a register read is a snapshot of one cycle.
+
+At the nominal clocks an access that no reset cuts short takes four wait
+states, or six ``pclk`` cycles with its setup phase. The first access after
+a reset takes no more. The master must still accept any number of wait
+states, because the count depends on the ratio of the clocks.
 
 .. list-table::
    :header-rows: 1
@@ -557,11 +569,15 @@ Field rules:
 * The event counters (0x020 to 0x03C) are 32 bits wide and wrap. Every event
   counts, however many fall in one cycle. ``ERRORS`` counts each flagged
   beat, each refused descriptor, each refused drain request and each refused
-  hash write. An event in the same cycle as ``COUNTER_CLEAR`` may or may not
-  be counted.
-* A counter read while traffic flows may miss the events of the last few
-  cycles, because events are counted a few stages after the ports. Reads on
-  an idle block are exact.
+  hash write.
+* ``REPLAYS`` counts a beat only when it is offered to its bank and another
+  port wins. A beat held back because the drain has reserved its bank, or
+  waiting behind an older beat of its port, is not counted.
+* Events are counted a few cycles after they are seen at the ports. A
+  counter read while traffic flows may therefore miss the events of the last
+  few cycles, and reads on an idle block are exact. Events of the last few
+  cycles before a ``COUNTER_CLEAR`` write may be lost or counted after the
+  clear.
 * Writes to read-only registers are ignored without error.
 * ``apb_pprot`` is ignored.
 
@@ -608,7 +624,9 @@ Core reset (``rst_n``):
 * While ``rst_n`` is low, and at edges c1 and c2, ``in_credit``,
   ``desc_ready``, ``release_valid``, ``drain_row_valid`` and
   ``drain_row_error`` are low, and beats, descriptors and drain requests
-  are ignored without a flag. From c3 on every core port works.
+  are ignored without a flag. From c3 on every core port works. These
+  outputs fall within 1 ns of the fall of ``rst_n``, without waiting for a
+  clock edge.
   ``drain_row_data`` and ``release_slot`` are undefined while their valid
   is low.
 * No row, release or credit owed from before the reset appears after it.
@@ -627,10 +645,13 @@ Core reset (``rst_n``):
 APB reset (``presetn``):
 
 * While ``presetn`` is low ``apb_pready`` and ``apb_pslverr`` are low, and an
-  access in flight is abandoned. A write abandoned this way may or may not
-  have been performed in the core.
+  access in flight is abandoned. Both outputs fall within one ``pclk``
+  period (5 ns) of the fall of ``presetn``.
+* An abandoned write is either performed in the core with its own address
+  and data or not performed at all.
 * The bridge starts no new core access until its request and acknowledge
-  toggles agree, so the first access after the reset can take extra wait
+  toggles agree. A reset of the minimum length outlasts any acknowledge
+  still on its way, so the first access after the reset takes no extra wait
   states. An access whose setup phase is sampled at p2 or later completes
   normally. The APB master must itself be in reset while ``presetn`` is low.
 * The core keeps running and keeps every register.
@@ -681,6 +702,9 @@ Requests that meet
        the same cycle
      - The descriptor waits until the slot is FREE and is then written. The
        row returns the old tile's data.
+   * - a drain request right behind the one with ``drain_req_last`` for the
+       same slot
+     - Refused with ``DRAIN_STATE``. Its ``drain_req_last`` frees nothing.
    * - a ``HASH_MASK`` write while a slot is not FREE
      - PSLVERR, mask unchanged, ``HASH_BUSY`` set.
    * - a ``HASH_MASK`` write in the cycle in which a slot is armed or freed
@@ -689,8 +713,9 @@ Requests that meet
        changes nothing, and an accepted one applies to every beat of the new
        tile, because none can arrive before the descriptor completes.
    * - a ``HASH_MASK`` write just after the last slot is freed
-     - The write succeeds. Rows already requested use the hash computed at
-       their request, so their lanes are in order.
+     - The write succeeds. Every row already requested keeps the hash of its
+       request, because the drain fixes h(R) no later than the freeing of the
+       slot, so its lanes are in order.
    * - a duplicate beat index
      - Written and counted again. The sender must not send one.
    * - a drain or release and an APB read of the same slot state

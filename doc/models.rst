@@ -1,5 +1,5 @@
-Protocol models
-===============
+Ulundi-RCU protocol models
+==========================
 
 We check the block's protocols with two explicit-state Murphi models in
 ``model/``. The message model covers the credit, slot, drain and APB
@@ -127,28 +127,38 @@ Left out of the pipeline model:
 
 - I0 and I1, the descriptor handshake and the drain itself. A released slot
   is reloaded in one step once its release has been seen.
-- The data path. The write-out register and the replay data follow the
-  offered beat in the RTL, and the model tracks beat identities only.
+- The data path. In the RTL the write-out register follows the offered beat
+  and a free replay entry follows FIFO 0, and the model tracks beat
+  identities only.
 - The case in which a FIFO loser stays in the FIFO because both replay
   entries are full. At this size it cannot be reached, because it needs
   both replay entries on a reserved bank, and so four beats for one bank in
   flight. With 4 beats per tile the run had passed 14 million states after
-  10 minutes and was stopped. The bench covers this case.
+  10 minutes and was stopped. ``+test=conflicts`` covers this case.
+- The move rule of the RTL. The model moves a FIFO beat into the replay
+  queue only after it has lost an offer, and lets FIFO 1 leave ahead of
+  FIFO 0. The RTL moves FIFO 0 into a free replay entry in every cycle in
+  which it is not granted and offers FIFO 1 only while a replay entry is
+  free, so no entry leaves from the middle of the FIFO. A port can then pop
+  two entries in one cycle, and with a drop its owed count grows by three.
+  The model has not been run with this rule. Only the bench checks it, in
+  ``+test=conflicts`` and ``+test=reload``.
 
 Findings and decisions
 ----------------------
 
 Neither model finds an error in the protocol as specified. Writing them
-forced these decisions, which the interface specification states:
+forced these decisions, which the interface specification and the plan
+state:
 
 - The drain latches h(R) in the same step in which it schedules the request
-  and frees the slot. A hash write can then be accepted before the last
-  row is read without changing that row.
+  and frees the slot (edge n+2 in the RTL). A hash write can then be
+  accepted before the last row is read without changing that row.
 - A reload can arm the slot while the last row's read is still in flight,
   so the row's data belongs to the old tile until the read. The message
-  model relies on the write path being longer than the read path: a beat of
-  the reloaded tile reaches its SRAM write at n+7 at the earliest, after the
-  read at n+5.
+  model relies on the write path being longer than the read path. In the
+  RTL a waiting reload is written at n+3 at the earliest, and a beat of the
+  new tile reaches its SRAM write at n+8, after the read at n+5.
 - The bridge's hold registers (address, write data) are not cleared by
   ``presetn``. A request that is in flight across an APB reset is still
   carried out with its own data, and the bridge waits for its acknowledge
@@ -159,42 +169,63 @@ forced these decisions, which the interface specification states:
 - The ``pclk`` copy of the core reset must stay asserted until the bridge
   has ended a held access with PSLVERR.
 - Credits start only when every sender is out of its credit reset.
-- The FIFO must be able to remove entry 1 ahead of entry 0, because FIFO 1
-  is offered when FIFO 0's bank is reserved.
-- The release queue register places ``release_valid`` in the cycle after
-  the last SRAM write at the earliest. A release taken straight from the
-  completion count would come one cycle early.
+- ``release_valid`` is registered from the head of the release queue,
+  which places it after the last SRAM write. A release taken straight from
+  the completion count would come one cycle early.
 
 Counterexamples and bench tests
 -------------------------------
 
 To confirm that each property can fail, we ran the models with one rule of
-the design changed. Each trace below repeats a review case or a hazard and
-names the bench test that should repeat it.
+the design changed. Each trace below repeats a review case or a hazard, and
+the bench run named with it repeats the case on the RTL.
 
-===================================  =========================  =====  ==========================================
-Rule changed                         Failing property           Steps  Bench test
-===================================  =========================  =====  ==========================================
-owed count adds one credit per       credits conserved          5      A beat on a port followed one cycle later
-cycle                                                                  by a stale beat, so the FIFO pop and the
-                                                                       I2 drop fall in one cycle. The port must
-                                                                       receive two ``in_credit`` pulses.
-release taken from the completion    release before the last    7      Two beats of one tile back to back on one
-count without the queue register     write                             port. ``release_valid`` must not come
-                                                                       before the cycle after the last write.
-drain read takes the hash mask at    row lane under another     19     Hash write issued in each cycle after
-the read                             hash                              the last drain request, row data checked.
-bridge toggles not cleared by the    request carried out twice  13     Hash write, core reset alone, then a read
-core reset                                                             of ``HASH_MASK``, which must return 0.
-senders keep their credits through   credits conserved          10     Core reset alone in mid-traffic, with the
-``rst_n``                                                              sender model resetting its credits.
-bridge starts an access before       acknowledge without the    12     ``presetn`` in each cycle of a read, and a
-request and acknowledge agree        access                            read in the first cycle after it.
-===================================  =========================  =====  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 7 51
+
+   * - rule changed
+     - failing property
+     - steps
+     - bench run
+   * - owed count adds one credit per cycle
+     - credits conserved
+     - 5
+     - ``+test=reload``. A stale beat right behind each valid beat on one
+       port, so a FIFO pop and an I2 drop fall in one cycle. The idle check
+       finds every credit returned.
+   * - release taken from the completion count without the queue register
+     - release before the last write
+     - 7
+     - ``+test=reload``. Two-beat tiles whose beats arrive back to back on
+       one port. The reference model checks every release of every run
+       against the tile's last write.
+   * - drain read takes the hash mask at the read
+     - row lane under another hash
+     - 19
+     - ``+test=conflicts``. A hash write in each cycle around the last drain
+       request, with the row data checked.
+   * - bridge toggles not cleared by the core reset
+     - request carried out twice
+     - 13
+     - ``+test=core_reset``. An accepted hash write as the last access before
+       a core reset alone, then a read of ``HASH_MASK``, which must return
+       0. ``+test=reset_sweep`` repeats it in each cycle of a transfer.
+   * - senders keep their credits through ``rst_n``
+     - credits conserved
+     - 10
+     - ``+test=core_reset``. A core reset alone in mid-traffic, with the
+       sender model resetting its credits.
+   * - bridge starts an access before request and acknowledge agree
+     - acknowledge without the access
+     - 12
+     - ``+test=apb_reset`` (``presetn`` during reads, then a read) and
+       ``+test=reset_sweep`` (``presetn`` in each cycle of a transfer, then
+       the first access after it).
 
 While the message model was written, its first hash-mask invariant failed on
 a trace in which the loader's reload armed the slot before the last row was
 read. The invariant was too strong, but the trace is the case of a reload
-sent right behind the last drain request. The bench sends the reload in the
-same cycle as the last drain request and one cycle after it, and checks the
-row data.
+sent right behind the last drain request. ``+test=reload`` sends the reload
+in the same cycle as the last drain request and one cycle after it, and
+checks the row data.

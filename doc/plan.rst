@@ -59,14 +59,18 @@ Units
      - request register, lookup, bank mask and addresses, reservation, read
        registers, lane permutation, output register
    * - ``rcu_complete``
-     - per-slot completion counters, release queue
+     - per-slot counters of the beats still needed, release queue
    * - ``rcu_apb``
      - APB4 slave on ``pclk``, request and acknowledge handshake to the core
    * - ``rcu_regs``
      - core-domain registers (hash mask, slot state, counters, error status)
+   * - ``rcu_credit_start``
+     - start delay of the first credits after a core reset
    * - ``rcu_clock_gate``, ``rcu_sync``, ``rcu_reset_sync``
      - wrappers for the kit's clock gate, the two-flop synchronizer and the
        reset synchronizer
+   * - ``rcu_gated_register``
+     - data register behind its own clock gate, without reset
 
 Pipeline
 --------
@@ -102,22 +106,49 @@ Ingress, for a beat on the pins in cycle 0:
 Beats in I0, I1, I2 and the FIFO, together with the credits owed, never
 exceed the port's 8 credits, so nothing ahead of I3 stalls.
 
-In I3 every port offers one candidate, the oldest of replay entry 0, replay
-entry 1, FIFO entry 0 and FIFO entry 1 whose bank is not reserved by the
-drain in that cycle. Replay entries come before new beats. The per-bank round
-robin grants one port, and the grant returns to the port, which updates its
-replay valids and FIFO pointer in the same cycle. A FIFO beat that is offered
-and loses moves into a free replay entry and is popped, or stays in the FIFO
-when both entries are full, so no beat is dropped for lack of room.
+In I3 every port offers one candidate. The candidates are taken oldest
+first (the older replay entry, the younger replay entry, FIFO entry 0, FIFO
+entry 1), and any whose bank quad the drain has reserved for the cycle is
+skipped. FIFO 1 is a candidate only while a replay entry is free. The
+per-bank round robin grants one port, and the grant returns to the port,
+which updates its replay queue and FIFO in the same cycle.
+
+* FIFO 0 moves into a free replay entry in every cycle in which it is not
+  granted, whether it was offered or not, and is popped then, so its credit
+  returns at once. The replay queue is thus the head of the port's queue,
+  and the four candidates are the port's four oldest beats.
+* FIFO 1 leaves only while FIFO 0 moves out of its way, so no entry leaves
+  from the middle of the FIFO.
+* With both replay entries full the FIFO waits, so no beat is dropped for
+  lack of room.
+* A port can pop two FIFO entries in one cycle (FIFO 1 granted while FIFO 0
+  moves). With a drop in I2 its owed count then grows by three in the cycle,
+  and one credit pulse still leaves per cycle.
+
+The candidate choice reads one reservation bit per quad of four banks. This
+is a design invariant. The drain always reserves whole quads, because a row
+starts at bank 8R mod N, a multiple of 4 at every legal N, and covers 8
+banks. A change that lets the drain reserve part of a quad must change the
+candidate choice too. The bank requests are still masked bank by bank.
 
 Bank vectors are decoded in I2 and stored with each entry, and the drain
 reservation is registered, so the candidate choice and its data select
 depend on registers only. Only valid bits and pointers depend on the grant.
-The write-out register and the free replay entry load the offered beat's data
-in every cycle, whether it wins or not.
+The write-out register loads the offered beat's data and a free replay entry
+loads the data of FIFO 0 in every cycle, whatever the grant.
 
-Completion counts are taken from the registered I3 grants. A release leaves
-no earlier than the cycle after the last beat's SRAM write.
+Completion is counted from the registered I3 grants. Each slot counts down
+the beats it still needs, loaded from the descriptor's count, and completes
+when an increment covers the rest. For one cycle after a slot is armed its
+counter ignores increments. Only a beat of the slot's previous tile could
+be counted then, and that would be a duplicate, which the sender must not
+send.
+
+Completed slots enter the release queue, where each keeps the number of
+batches ahead of its own, and ``release_valid`` is registered from the
+queue head. A release is therefore on the pins two cycles after the last
+beat's SRAM write at the earliest, and one idle cycle separates two
+batches.
 
 Drain, for a request sampled at edge n:
 
@@ -130,11 +161,12 @@ Drain, for a request sampled at edge n:
    * - n
      - ``drain_req_*`` captured at the east pins
    * - n+1
-     - request carried west, lookup and state check, slot freed for a last
-       request
+     - request carried west, lookup and state check. A last request that
+       passes registers the free of its slot.
    * - n+2
-     - bank mask, per-bank addresses and h(R), registered as the
-       reservation. h(R) travels with the command to n+7.
+     - the table frees the slot. Bank mask, per-bank addresses and h(R) are
+       registered as the reservation, and h(R) travels with the command to
+       n+7.
    * - n+3
      - the arbitration cycle excludes the reserved banks, and the drain
        command is registered with the grants
@@ -149,6 +181,18 @@ Drain, for a request sampled at edge n:
        at the east edge
    * - n+8
      - row sampled by the compute tile
+
+A request right behind a last request is checked against the registered
+free as well as the table, so it is refused with ``DRAIN_STATE``. A reload
+that waits for the slot is written at n+3 at the earliest, while the last
+row's read at n+5 is still in flight. That is safe because a beat of the new
+tile is looked up at n+4 at the earliest and reaches its SRAM write at n+8.
+A hash-mask write needs every slot FREE, so it is performed at n+3 at the
+earliest, one edge after h(R) of the last row has been latched.
+
+Event counters register their events, sum them per cycle and add the sum
+one stage later, so they trail the ports by a few cycles. The read data of
+a register access is registered in the core before the bridge takes it.
 
 Sizes and margins
 -----------------
@@ -424,13 +468,36 @@ pseudo-channel per cycle at 1.4 GHz matches a 5.6 Gb/s pin rate.
   release). Every other flop has a synchronous reset or none.
 * The handshake outputs (``in_credit``, ``desc_ready``, ``release_valid``,
   ``drain_row_valid``, ``drain_row_error`` on ``clk``, ``apb_pready`` and
-  ``apb_pslverr`` on ``pclk``) are gated by their domain's synchronized
-  reset, because the other flops reset only at the next edge.
+  ``apb_pslverr`` on ``pclk``) are gated by a synchronized reset of their
+  domain, because the other flops reset only at the next edge.
+* On ``clk``, ``rst_n`` also feeds one synchronizer at each block edge that
+  gates only the handshake outputs there: ``in_credit`` and ``desc_ready``
+  on the west, ``release_valid``, ``drain_row_valid`` and
+  ``drain_row_error`` on the east. Each output is then a flop and a gate
+  away from its synchronizer, not behind the core reset tree. An edge
+  synchronizer and the core one can release one cycle apart, and every
+  gated output stays low for at least two cycles after the core reset
+  releases.
 * Every clock-gated register with a reset has the reset in its gate enable.
 * The bridge's request toggle and acknowledge synchronizer are cleared by
   the synchronized core reset as well. ``presetn`` clears the APB state
   machine only, and the bridge starts no access until request and
   acknowledge agree. The core's read-data register has no reset.
+* The bridge's address and write-data hold registers are not cleared by
+  ``presetn``, so a request already crossing at an APB reset is still
+  carried out with its own data.
+* The ``pclk`` copy of the core reset must stay asserted until the bridge
+  has ended a held access with PSLVERR. The bridge does so at the first
+  ``pclk`` edge that sees the reset, and the minimum length below holds the
+  copy for at least 4 ``pclk`` cycles.
+* An APB access starts at its first access-phase edge. The request passes
+  two ``clk`` synchronizer flops, the core decides the access in the next
+  cycle and registers the read data in the one after, and the acknowledge
+  toggles with that register, at most six ``clk`` cycles (4.3 ns) after the
+  request. That is within one ``pclk`` cycle, so with the two ``pclk``
+  synchronizer flops and the response register every access at the
+  nominal clocks takes four wait states, six ``pclk`` cycles with the setup
+  phase.
 * Both resets must be held for at least 20 ns. For the core reset that is
   28 ``clk`` and 4 ``pclk`` cycles, against the 3 ``pclk`` and 3 ``clk``
   edges (about 17 ns) needed to clear both halves of the handshake. For
@@ -515,13 +582,14 @@ Verification
 ------------
 
 The interface specification, the review table and two Murphi models come
-before the RTL. The models are run by ``make model`` outside CI.
+before the RTL. The models are run by ``make model`` outside CI, and the
+*Ulundi-RCU protocol models* note gives their sizes, results and omissions.
 
 * The message model covers credits with the senders' reset, the slot life
   cycle with generations, a descriptor waiting on a busy slot, release,
   drain, last request and reload, hash-mask writes, and the APB request and
   acknowledge handshake under each reset alone.
-* The pipeline model covers I1 to the SRAM write cycle by cycle with the
+* The pipeline model covers I2 to the SRAM write cycle by cycle with the
   FIFO, the four candidates of I3, the two replay entries, the drain
   reservation, the owed credit count, the completion count and the release
   queue. It runs at 2 ports, 2 banks and 2 slots, with tiles of a few beats
@@ -548,20 +616,23 @@ interface specification, independently of the RTL, and its runs take under
        average rate, figures for intake, drain and latency, activity for
        power
    * - ``strided``
-     - strided traffic, and slots completing together released in ascending
-       order
+     - strided traffic, and up to 18 batches of completed slots waiting at
+       once, released batch by batch in ascending slot order
    * - ``conflicts``
-     - bank conflicts, drain reservations in successive cycles, hash masks,
-       and mask writes around the last drain request
+     - bank conflicts, drain reservations in successive cycles, a full
+       replay queue with losers held in the FIFO, hash masks, and mask
+       writes around the last drain request
    * - ``errors``
      - every error flag in its check order, refused drain requests, and the
        clearing of each flag
    * - ``reload``
      - reloads in and after the cycle of the last drain request, FIFO pops
-       meeting I2 drops on one port, and a reload behind a late drain
+       meeting I2 drops on one port, two-beat tiles back to back on one
+       port, and a reload behind a late drain
    * - ``core_reset``
      - core reset alone in mid-traffic, senders released at c12, generations
-       reused after it, and the first access after it
+       reused after it, a mask write just before it, the release queue cut
+       by it, and the first access after it
    * - ``apb_reset``
      - APB reset alone in mid-access, abandoned writes, and the first access
        after it
