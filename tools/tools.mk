@@ -9,3 +9,4 @@ PNR_RUN = $(PNR) -no_init -exit
 
 include tools/sim.mk
 include tools/impl.mk
+include tools/scan.mk
