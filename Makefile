@@ -12,6 +12,7 @@ include tools/tools.mk
 -include mk/model.mk
 -include mk/flow.mk
 -include mk/checks.mk
+-include mk/scan.mk
 
 # SIGN-OFF
 .PHONY: help lock test signoff early
