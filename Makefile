@@ -27,3 +27,25 @@ lock:
 
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/test
+
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/rcu/detail_place/rcu.def --out $(BUILD)/signoff/early
+
+signoff: route final views checks scan-check
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/rcu
+
+# CONTINUOUS INTEGRATION
+# Every step runs even after a failure, so one run shows every miss.
+CI_STEPS := test check-cases route flow-check early check-floorplan scan-check equiv
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; missed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
