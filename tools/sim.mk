@@ -11,6 +11,6 @@ SIM_BENCH_BUILD = $(SIM_VERILATE) --binary --timing --timescale 1ns/1ps \
                   $(addprefix -I,$(BENCH_INCLUDE)) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 SIM_BENCH_RUN   = $(SIM_BENCH_BIN) +verilator+seed+1
 
-# Four-state run of the same bench.
+# Four-state run of the same bench on the RTL files given as the argument.
 SIM_FOUR_STATE  = $(SIM) sim --top $(BENCH_TOP) --timescale 1ns/1ps --threads 1 --seed 1 \
-                  $(addprefix -I,$(BENCH_INCLUDE)) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
+                  $(addprefix -I,$(BENCH_INCLUDE)) $(1) $(BENCH_MODELS) $(BENCH_FILES)
