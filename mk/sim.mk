@@ -8,7 +8,7 @@ BENCH_FILES   := tb/rcu_ref.sv tb/rcu_tb.sv
 BENCH_RUNS    := tests/cases/bench_runs.txt
 BENCH_LIMIT_S ?= 120
 
-.PHONY: bench bench-build bench-one bench-four-state
+.PHONY: bench bench-build bench-one bench-four-state bench-four-state-case
 
 bench-build: $(SIM_BENCH_BIN)
 
@@ -40,7 +40,42 @@ bench-one: $(SIM_BENCH_BIN)
 comma := ,
 space := $(empty) $(empty)
 
+# Four-state runs from an unknown start, one for each reset alone and for both. A run passes
+# only when the simulator exits cleanly, its last line is BENCH PASS and no control output was
+# seen unknown.
+FOUR_STATE_RUNS := registers core_reset apb_reset both_resets
+
 bench-four-state:
 	mkdir -p $(BENCH_DIR)
-	$(SIM_FOUR_STATE) +test=registers +period_ns=0.714 > $(BENCH_DIR)/four_state.log 2>&1; \
-	tail -1 $(BENCH_DIR)/four_state.log | grep -qx 'BENCH PASS'
+	@failed=0; \
+	for test in $(FOUR_STATE_RUNS); do \
+	  log=$(BENCH_DIR)/four_state.$$test.log; \
+	  rc=0; \
+	  timeout $(BENCH_LIMIT_S) $(call SIM_FOUR_STATE,$(BENCH_RTL)) +test=$$test +period_ns=0.714 > $$log 2>&1 || rc=$$?; \
+	  if [ $$rc -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q 'unknown control output' $$log; then \
+	    echo "pass  four-state $$test"; \
+	  else \
+	    failed=1; echo "FAIL  four-state $$test (exit $$rc)  $$(grep -m1 '^ERROR' $$log)"; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# The four-state check must fail on a copy of the RTL in which the top leaves release_slot
+# undriven. The target passes when the check finds it, and stops if the edit no longer applies.
+UNDRIVEN_DIR = $(BENCH_DIR)/undriven
+
+bench-four-state-case:
+	rm -rf $(UNDRIVEN_DIR)
+	mkdir -p $(UNDRIVEN_DIR)
+	cp $(BENCH_RTL) $(UNDRIVEN_DIR)/
+	sed 's/\.release_slot *(release_slot)/.release_slot ()/' rtl/rcu.v > $(UNDRIVEN_DIR)/rcu.v
+	@if cmp -s rtl/rcu.v $(UNDRIVEN_DIR)/rcu.v; then echo "the undriven release_slot edit does not apply to rtl/rcu.v"; exit 2; fi
+	@rc=0; \
+	timeout $(BENCH_LIMIT_S) $(call SIM_FOUR_STATE,$(addprefix $(UNDRIVEN_DIR)/,$(notdir $(BENCH_RTL)))) \
+	  +test=registers +period_ns=0.714 > $(UNDRIVEN_DIR)/run.log 2>&1 || rc=$$?; \
+	if [ $$rc -le 1 ] && grep -q 'unknown control output' $(UNDRIVEN_DIR)/run.log && \
+	   [ "$$(tail -1 $(UNDRIVEN_DIR)/run.log)" != "BENCH PASS" ]; then \
+	  echo "four-state check failed on the undriven release_slot: $$(grep -m1 'unknown control output' $(UNDRIVEN_DIR)/run.log)"; \
+	else \
+	  echo "four-state check missed the undriven release_slot (exit $$rc)"; exit 1; \
+	fi

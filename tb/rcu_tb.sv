@@ -150,6 +150,7 @@ module rcu_tb;
   int cycle    = 0;                    // index of the current clk edge
   int core_age = 0;                    // k - 1 at edge c_k
   bit core_reset_seen = 0;
+  bit core_reset_acted = 0;            // one edge has passed in core reset
   int last_activity = 0;
 
   // senders
@@ -216,6 +217,22 @@ module rcu_tb;
 
   always @(posedge pclk)
     core_p_age <= rst_n ? core_p_age + 1 : 0;
+
+  // APB OUTPUT CHECKS
+  bit apb_reset_seen = 0;
+
+  always @(posedge pclk) begin
+    if (!presetn)
+      apb_reset_seen = 1;
+    if (apb_reset_seen) begin
+      if (!presetn && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
+        report_error($sformatf("apb_pready %b or apb_pslverr %b high in APB reset at %0.1f ns", apb_pready, apb_pslverr,
+                               $realtime));
+      else if ($isunknown({apb_pready, apb_pslverr}))
+        report_error($sformatf("unknown control output at %0.1f ns: apb_pready %b apb_pslverr %b", $realtime,
+                               apb_pready, apb_pslverr));
+    end
+  end
 
   // TRAFFIC HELPERS
   function automatic logic [127:0] beat_value(int generation, int slot, int beat);
@@ -352,10 +369,15 @@ module rcu_tb;
                                  cycle, core_age + 1, in_credit, desc_ready, release_valid, drain_row_valid, drain_row_error));
       end
       else if ($isunknown({in_credit, desc_ready, release_valid, drain_row_valid, drain_row_error}))
-        report_error($sformatf("unknown control output at edge %0d", cycle));
+        report_error($sformatf("unknown control output at edge %0d: credit %b ready %b release %b row %b error %b",
+                               cycle, in_credit, desc_ready, release_valid, drain_row_valid, drain_row_error));
+      if (core_reset_acted && $isunknown(release_slot))
+        report_error($sformatf("unknown control output at edge %0d: release_slot %b", cycle, release_slot));
       if (rst_n && core_age < CREDIT_START - 1 && in_credit != 8'd0)
         report_error($sformatf("credit pulse %b sampled at c%0d, before c%0d", in_credit, core_age + 1, CREDIT_START));
     end
+    if (!rst_n)
+      core_reset_acted = 1;
 
     // RELEASES
     if (rst_n && core_age >= 2 && release_valid === 1'b1) begin

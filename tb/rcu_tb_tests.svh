@@ -32,6 +32,84 @@
     $display("FIGURE drain_beats_per_cycle %0.3f", 8.0 * real'(window_rows) / real'(window_end - window_start));
   endtask
 
+  // RELEASE BATCHES
+  // One-row tiles get their last beat in planned cycles: sizes[b] slots complete together, then
+  // gaps[b] idle cycles follow. Each batch writes distinct banks, so it completes in one cycle and
+  // the releases must leave batch by batch, in ascending slot order within a batch.
+  task automatic prepare_batches(int slots [$], int sizes [$]);
+    int index;
+    index = 0;
+    foreach (sizes[b])
+      for (int position = 0; position < sizes[b]; position++) begin
+        load(slots[index], model.generation[slots[index]] + 1, 200 + 2 * slots[index], 8, TRAFFIC_NONE);
+        index++;
+      end
+    wait_loaded();
+    index = 0;
+    foreach (sizes[b])
+      for (int position = 0; position < sizes[b]; position++) begin
+        for (int lane = 0; lane < 8; lane++)
+          if (lane != position)
+            push_beat(random_below(PORTS), slots[index], lane, KIND_WRITE);
+        index++;
+      end
+    wait_until_idle();
+  endtask
+
+  task automatic send_batches(int slots [$], int sizes [$], int gaps [$]);
+    int batch [$];
+    int index;
+    index = 0;
+    release_order.delete();
+    foreach (sizes[b]) begin
+      batch.delete();
+      for (int position = 0; position < sizes[b]; position++)
+        batch.push_back(slots[index + position]);
+      batch.sort();
+      release_order = {release_order, batch};
+      for (int position = 0; position < sizes[b]; position++) begin
+        push_beat((position + b) % PORTS, slots[index], position, KIND_WRITE);
+        index++;
+      end
+      core_wait(1 + gaps[b]);
+    end
+  endtask
+
+  task automatic release_batches(int slots [$], int sizes [$], int gaps [$]);
+    bit drain_was;
+    drain_was = auto_drain;
+    auto_drain = 0;
+    prepare_batches(slots, sizes);
+    send_batches(slots, sizes, gaps);
+    wait_until_idle();
+    if (release_order.size() != 0)
+      report_error($sformatf("%0d releases missing from the ordered set", release_order.size()));
+    release_order.delete();
+    foreach (slots[i])
+      schedule_drain(slots[i]);
+    wait_until_idle();
+    auto_drain = drain_was;
+  endtask
+
+  // Every slot completes, in batches of random sizes and gaps. A gap of 12 lets the queue run
+  // empty before the next batch.
+  task automatic random_batches();
+    int slots [$];
+    int sizes [$];
+    int gaps [$];
+    int left;
+    for (int s = 0; s < SLOTS; s++)
+      slots.push_back(s);
+    slots = shuffled(slots);
+    left = SLOTS;
+    while (left > 0) begin
+      sizes.push_back(random_range(1, left < 4 ? left : 4));
+      left -= sizes[$];
+      gaps.push_back(chance(15) ? 12 : random_range(0, 2));
+    end
+    release_batches(slots, sizes, gaps);
+  endtask
+
   // WORKLOAD
   // Every slot is armed at the start and reloaded as soon as its last row is requested, so the
   // senders always hold beats and run at the credit limit. The drain takes rows as soon as a tile is
@@ -55,8 +133,12 @@
   // STRIDED TRAFFIC AND RELEASE ORDER
   task automatic test_strided();
     int final_slots [7] = '{7, 3, 5, 1, 9, 4, 2};
+    int deep_slots [$];
+    int deep_gaps [$];
     int count;
     wait_core_up();
+    for (int s = 0; s < SLOTS; s++)
+      deep_slots.push_back(s);
     auto_drain = 1;
     drain_shuffle = 0;
     load(0, 3, 0, 128, TRAFFIC_STRIDED);
@@ -103,6 +185,29 @@
     wait_until_idle();
     if (release_order.size() != 0)
       report_error($sformatf("%0d releases missing from the ordered set", release_order.size()));
+
+    // All 32 slots in two full batches and then one per cycle, so that more than 16 batches wait.
+    deep_slots = shuffled(deep_slots);
+    for (int i = 0; i < 18; i++)
+      deep_gaps.push_back(0);
+    release_batches(deep_slots, '{8, 8, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1}, deep_gaps);
+    for (int pass = 0; pass < 3; pass++)
+      random_batches();
+  endtask
+
+  task automatic push_contested_beats(ref int group_beats [$], ref int odd_beats [$]);
+    int beat;
+    for (int i = 0; i < 2; i++)
+      push_beat(0, 25, group_beats.pop_front(), KIND_WRITE);
+    push_gap(1);
+    push_gap(1);
+    for (int i = 0; i < 4; i++) begin
+      beat = odd_beats.pop_front();
+      push_beat(0, 25, beat, KIND_WRITE);
+      push_beat(1, 26, beat, KIND_WRITE);
+    end
+    for (int i = 0; i < 4; i++)
+      push_beat(0, 25, group_beats.pop_front(), KIND_WRITE);
   endtask
 
   // BANK CONFLICTS, DRAIN RESERVATIONS AND HASH MASKS
@@ -137,7 +242,27 @@
     model.replays += 28;
     wait_until_idle();
     apb_check(REG_REPLAYS);
+
+    // The same eight-port round 64 times over, each on one bank, so that REPLAYS carries into
+    // its upper bytes. Rounds are 10 cycles apart and never overlap.
+    for (int p = 0; p < PORTS; p++)
+      load(16 + p, 1, 160 + 16 * p, 128, TRAFFIC_NONE);
+    wait_loaded();
+    for (int round = 0; round < 64; round++) begin
+      for (int p = 0; p < PORTS; p++)
+        push_beat(p, 16 + p, round, KIND_WRITE);
+      model.replays += 28;
+      core_wait(10);
+      if (round % 16 == 15) begin
+        wait_until_idle();
+        apb_check(REG_REPLAYS);
+      end
+    end
     predict_replays = 0;
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 64; k < 128; k++)
+        push_beat(random_below(PORTS), 16 + p, k, KIND_WRITE);
+    wait_until_idle();
     model.replays_known = 0;
     for (int s = 0; s < 8; s++)
       for (int k = 0; k < 8; k++)
@@ -181,6 +306,46 @@
     wait_state(9, RELEASED);
     schedule_drain(8);
     schedule_drain(9);
+    wait_until_idle();
+
+    // The drain holds one bank group for eight cycles. Port 0 sends two beats for that group,
+    // which fill its replay queue, then four for the other group, which port 1 contests bank by
+    // bank, then four more for the held group. Losers stay in the FIFO behind the full queue.
+    load(24, 1, 400, 128);
+    wait_state(24, RELEASED);
+    load(25, 1, 420, 128, TRAFFIC_NONE);
+    load(26, 1, 440, 128, TRAFFIC_NONE);
+    wait_loaded();
+    group_beats.delete();
+    odd_beats.delete();
+    for (int k = 0; k < 128; k++)
+      if (k[3] == 1'b0)
+        group_beats.push_back(k);
+      else
+        odd_beats.push_back(k);
+    for (int offset = -2; offset <= 2; offset++) begin
+      if (offset < 0) begin
+        push_contested_beats(group_beats, odd_beats);
+        core_wait(-offset);
+      end
+      for (int r = 0; r < 8; r++)
+        drain_now(24, 2 * random_below(8), 0);
+      if (offset >= 0) begin
+        core_wait(offset);
+        push_contested_beats(group_beats, odd_beats);
+      end
+      wait_until_idle();
+    end
+    for (int k = 0; k < 128; k++) begin
+      if (!model.beat_present[25][k])
+        push_beat(random_below(PORTS), 25, k, KIND_WRITE);
+      if (!model.beat_present[26][k])
+        push_beat(random_below(PORTS), 26, k, KIND_WRITE);
+    end
+    wait_state(25, RELEASED);
+    wait_state(26, RELEASED);
+    for (int s = 24; s < 27; s++)
+      schedule_drain(s);
     wait_until_idle();
 
     // Gathered traffic under several masks, and the strobes of HASH_MASK.
@@ -331,6 +496,11 @@
     check_slot_registers(30);
     check_slot_registers(31);
 
+    // Tiles that cross a 32-row boundary inside the store are legal, for slots over the whole range.
+    for (int i = 0; i < 8; i++)
+      load(4 * i + 2, model.generation[4 * i + 2] + 1, 32 * (2 * i + 1) - 1 - i, 128 - 8 * i);
+    wait_until_idle();
+
     // A mask write while slot 5 is armed.
     apb_write(REG_HASH_MASK, 32'h155, 4'hF, result);
     apb_check(REG_HASH_MASK);
@@ -393,6 +563,18 @@
     schedule_drain(6);
     wait_until_idle();
     check_slot_registers(6);
+
+    // Two-beat tiles whose beats arrive back to back on one port. The release must not come
+    // before the cycle after the second beat's SRAM write.
+    for (int p = 0; p < PORTS; p++) begin
+      load(8 + p, 1, 260 + 2 * p, 2, TRAFFIC_NONE);
+      wait_loaded();
+      push_beat(p, 8 + p, p % 2, KIND_WRITE);
+      push_beat(p, 8 + p, 1 - p % 2, KIND_WRITE);
+      wait_state(8 + p, RELEASED);
+      schedule_drain(8 + p);
+      wait_until_idle();
+    end
 
     // A reload waits behind a released tile that is drained late.
     load(7, 2, 240, 128);
@@ -490,6 +672,46 @@
     stop_traffic();
     for (int p = 0; p < PORTS; p++)
       credit_hold[p] = 0;
+
+    // An accepted mask write is the last access before a core reset alone, which must not carry
+    // it out again. The reset falls 0 to 3 pclk cycles after the write ends.
+    for (int delay = 0; delay < 4; delay++) begin
+      apb_write_simple(REG_HASH_MASK, 32'h0000_0155 + delay);
+      apb_idle(delay);
+      pulse_core_reset();
+      apb_check(REG_HASH_MASK);
+    end
+
+    // Releases still queued when the core reset falls never leave. Sixteen slots complete in two
+    // cycles, and the reset cuts the queue at a different point each time.
+    for (int offset = 0; offset < 28; offset += 3)
+      cut_releases(offset, offset == 9);
+  endtask
+
+  task automatic cut_releases(int offset, bit check_slots);
+    int slots [$];
+    int sizes [$] = '{8, 8};
+    int gaps [$] = '{0, 0};
+    wait_core_up();
+    for (int s = 16; s < 32; s++)
+      slots.push_back(s);
+    auto_drain = 1;
+    prepare_batches(slots, sizes);
+    send_batches(slots, sizes, gaps);
+    core_wait(offset);
+    pulse_core_reset();
+    release_order.delete();
+    forget_loads();
+    wait_until_idle();
+    apb_check(REG_SLOT_BUSY);
+    apb_check(REG_TILES_RELEASED);
+    if (check_slots)
+      for (int s = 0; s < SLOTS; s++)
+        check_slot_registers(s);
+
+    // The queue starts empty after the reset.
+    slots = '{30, 17, 23};
+    release_batches(slots, '{3}, '{0});
   endtask
 
   // APB RESET
@@ -642,6 +864,7 @@
     logic [11:0] unmapped [8] = '{12'h018, 12'h01C, 12'h040, 12'h0FC, 12'h200, 12'h204, 12'h7FC, 12'hFFC};
     logic [11:0] read_only [10] = '{REG_ID, REG_SLOT_BUSY, REG_SLOT_RELEASED, REG_BEATS_WRITTEN, REG_REPLAYS,
                                     REG_TILES_RELEASED, REG_ERRORS, 12'h118, 12'h11C, 12'h1FC};
+    int carry_points [3] = '{300, 600, 1100};
     wait_core_up();
     apb_check(REG_ID);
     apb_check(12'h001);
@@ -697,6 +920,37 @@
     for (int s = 1; s < 4; s++)
       schedule_drain(s);
     schedule_drain(31);
+    wait_until_idle();
+
+    // One-beat tiles reload themselves until the tile, descriptor and row counters pass 256,
+    // 512 and 1024, and every counter is read at each of these points.
+    auto_drain = 1;
+    drain_shuffle = 0;
+    foreach (carry_points[i]) begin
+      auto_reload = 1;
+      for (int s = 0; s < SLOTS; s++)
+        load(s, model.generation[s] + 1, 16 * s, 1);
+      while (model.tiles_released < carry_points[i])
+        core_wait(10);
+      stop_traffic();
+      check_idle_registers();
+    end
+
+    // A reloaded slot shows a written count of 0 until its first beat.
+    for (int s = 0; s < SLOTS; s++)
+      load(s, model.generation[s] + 1, 16 * s, 9, TRAFFIC_NONE);
+    wait_loaded();
+    for (int s = 0; s < SLOTS; s++)
+      apb_check(REG_SLOT_STATE + 12'(8 * s));
+    for (int s = 0; s < SLOTS; s++)
+      for (int k = 0; k < 5; k++)
+        push_beat(random_below(PORTS), s, k, KIND_WRITE);
+    wait_until_idle();
+    for (int s = 0; s < SLOTS; s++)
+      apb_check(REG_SLOT_STATE + 12'(8 * s));
+    for (int s = 0; s < SLOTS; s++)
+      for (int k = 5; k < 9; k++)
+        push_beat(random_below(PORTS), s, k, KIND_WRITE);
     wait_until_idle();
   endtask
 
