@@ -21,8 +21,9 @@ Model      Size                                        States       Rules fired 
 =========  ==========================================  ===========  ===========  ========  ========
 message    1 slot, 2 ports, 1 credit each, tiles of    17,108,208   116,063,160  168 s     no error
            1 or 2 beats, 3 generations, 1-bit hash
-pipeline   2 ports, 2 banks, 2 slots of 2 beats,       698,049      6,098,651    43 s      no error
-           2 credits and FIFO entries per port
+pipeline   2 ports, 2 banks, 2 slots of 2 beats,       1,893,397    30,935,988   169 s     no error
+           3 credits and FIFO entries per port,
+           reservation runs up to 3 cycles
 =========  ==========================================  ===========  ===========  ========  ========
 
 Run times are wall-clock on 4 threads of the shared build machine. Fields
@@ -91,37 +92,93 @@ Left out of the message model:
 Pipeline model
 --------------
 
-Every rule is one ``clk`` cycle, with the inputs of that cycle as
-parameters: a beat or a stale beat per port, the drain reservation for the
-next cycle and the reload of a released slot. A beat enters I2 with its
-lookup result. A stale beat is dropped there and its credit is owed. The
-FIFO holds 2 decoded entries per port, and I3 offers the oldest of replay
-0, replay 1, FIFO 0 and FIFO 1 whose bank is not reserved, with replay
-entries always first. Each bank grants by round robin and registers the
-grant. A FIFO loser moves to a free replay entry and is popped, or stays in
-the FIFO when both entries are full. The completion count is taken from the
-registered grants in I4, completed slots enter the release queue in slot
-order, and ``release_valid`` is registered from the queue head. The SRAM
-write is at the end of I5.
+Every ``cycle`` rule is one ``clk`` cycle, with the inputs of that cycle
+as parameters: a beat or a stale beat per port and the drain reservation
+for the next cycle. A beat enters I2 with its lookup result. A stale beat
+is dropped there and its credit is owed. The FIFO holds 3 decoded entries
+per port. The reload of a released slot is a rule of its own between two
+cycles, which stands for the last drain request at the end of the earlier
+cycle.
+
+I3 follows the RTL's rule. The candidates are taken oldest first (the older
+replay entry, the younger replay entry, FIFO 0, FIFO 1), and a candidate
+whose bank is reserved is skipped. FIFO 1 is a candidate only while a
+replay entry is free. Each bank grants by round robin and registers the
+grant. Then, in the same cycle:
+
+- A granted replay entry leaves, and the younger entry becomes the older.
+- FIFO 0 moves into a free replay entry whenever it is not granted, whether
+  it was offered or not, and is popped. Whether an entry is free is taken at
+  the start of the cycle, so FIFO 0 does not move into an entry that a
+  grant empties in that cycle.
+- A granted FIFO 1 is popped behind the move of FIFO 0, so the port pops two
+  entries and no entry leaves from the middle of the FIFO.
+- With both replay entries full FIFO 0 stays where it is, offered or not.
+
+The owed count adds every pop and drop of the cycle, and one credit pulse
+is registered at the end of the cycle while the count is not zero, as in
+the RTL. The completion count is taken from the registered grants in I4,
+completed slots enter the release queue in slot order, and
+``release_valid`` is registered from the queue head. The SRAM write is at
+the end of I5.
 
 Beat lane ``l`` of slot ``s`` goes to bank ``(s + l) mod 2``, so the two
 slots collide on both banks. The drain reserves at most one bank per cycle,
-freely chosen, but never the same bank for more than two cycles in a row.
+freely chosen, but never the same bank for more than three cycles in a row.
+At this scale one bank stands for a quad of banks, so readiness is decided
+per bank.
+
+We chose 3 credits and runs of 3 reserved cycles because that is the
+smallest size at which a FIFO beat can lose behind a full replay queue.
+Both replay entries must then wait on one reserved bank. With only two
+beats per bank in the model, neither entry can lose to another port, so the
+bank must stay reserved from the cycle in which the first entry moves to
+the cycle in which FIFO 0 loses, at least 3 cycles. The third beat of the
+port must already be in the FIFO, which takes 3 credits.
 
 The following properties are checked:
 
-- Credits are conserved on every port, including a FIFO pop and an I2 drop
-  in one cycle, which add two owed credits against one pulse per cycle.
+- Credits are conserved on every port. The owed count never exceeds the
+  credits.
 - Every beat that was sent is held in exactly one pipeline register, FIFO or
   replay entry until it is written, and is written exactly once, in its own
   bank.
-- The FIFO never holds more than its capacity, and the owed count never
-  exceeds the credits.
+- The FIFO never holds more than its capacity, FIFO 1 is never granted
+  while the replay queue is full, and the replay entries stay in age order.
 - ``release_valid`` is high only after the SRAM write of the tile's last
   beat.
-- A port that holds queued beats waits at most 5 cycles without a grant.
-  With a limit of 4 the model gives a trace, so 5 is the exact bound at
-  this size and reservation pattern.
+- A port that holds queued beats waits at most 7 cycles without a grant.
+
+The starvation bound follows from the round robin. With reservation runs of
+at most R cycles and P ports, the oldest candidate of a port can wait a
+run, lose the bank once to each other port, and wait another run after
+each loss, so a port waits at most P·R + P − 1 cycles. The model gives
+exactly this value at both run lengths that we tried:
+
+=====  ===========  ===========  ==========  ============================
+R      limit        states       run time    result
+=====  ===========  ===========  ==========  ============================
+2      5            1,296,261    103 s       no error
+2      4            665,149      27 s        port starved, 9 cycles
+3      7            1,893,397    157 s       no error
+3      6            1,056,442    67 s        port starved, 11 cycles
+=====  ===========  ===========  ==========  ============================
+
+In the trace at R = 3 the port's beat waits 3 reserved cycles, loses the
+bank to the other port in the free cycle and waits 3 more reserved cycles.
+In the RTL the bound holds only for the same limit on the drain's runs,
+because the drain has priority and may hold one bank group for as long as
+the compute tile asks.
+
+To show that the rule's cases are reached, we ran copies of the model with
+an invariant that must fail on the case. These were reached:
+
+- A FIFO beat offered and lost while both replay entries are full, so it
+  stays in the FIFO. The trace has 7 cycles: one port sends two beats for
+  bank 0 and one for bank 1, bank 0 is reserved for 3 cycles, and the other
+  port wins bank 1.
+- A FIFO pop and an I2 drop on one port in one cycle, which adds two owed
+  credits, in 6 cycles.
 
 Left out of the pipeline model:
 
@@ -130,19 +187,21 @@ Left out of the pipeline model:
 - The data path. In the RTL the write-out register follows the offered beat
   and a free replay entry follows FIFO 0, and the model tracks beat
   identities only.
-- The case in which a FIFO loser stays in the FIFO because both replay
-  entries are full. At this size it cannot be reached, because it needs
-  both replay entries on a reserved bank, and so four beats for one bank in
-  flight. With 4 beats per tile the run had passed 14 million states after
-  10 minutes and was stopped. ``+test=conflicts`` covers this case.
-- The move rule of the RTL. The model moves a FIFO beat into the replay
-  queue only after it has lost an offer, and lets FIFO 1 leave ahead of
-  FIFO 0. The RTL moves FIFO 0 into a free replay entry in every cycle in
-  which it is not granted and offers FIFO 1 only while a replay entry is
-  free, so no entry leaves from the middle of the FIFO. A port can then pop
-  two entries in one cycle, and with a drop its owed count grows by three.
-  The model has not been run with this rule. Only the bench checks it, in
-  ``+test=conflicts`` and ``+test=reload``.
+- Two FIFO pops in one cycle. A granted FIFO 1 needs two FIFO entries at
+  the start of a cycle in which a replay entry is free. Because FIFO 0
+  leaves in every such cycle, the FIFO can only have filled while the
+  replay queue was full, and a replay entry was granted in the cycle
+  before. The port then holds every beat of the model, two on each bank.
+  Its replay queue could only have filled in a cycle in which one of its
+  beats lost a bank to the other port, which needs a third beat on that
+  bank. A copy with an invariant on a FIFO 1 grant passed all 1,893,397
+  states. An owed count that grows by two pops and a drop in one
+  cycle is therefore not reached either. At 3 beats per tile and 2 credits
+  the run had passed 12 million states after 400 s and was stopped.
+  ``+test=conflicts`` drives the traffic for this case (a bank group held
+  for eight cycles behind a full replay queue, with contested beats after
+  it), and the idle check finds every credit returned, but no check counts
+  FIFO 1 grants.
 
 Findings and decisions
 ----------------------
@@ -190,13 +249,13 @@ the bench run named with it repeats the case on the RTL.
      - bench run
    * - owed count adds one credit per cycle
      - credits conserved
-     - 5
+     - 6
      - ``+test=reload``. A stale beat right behind each valid beat on one
        port, so a FIFO pop and an I2 drop fall in one cycle. The idle check
        finds every credit returned.
    * - release taken from the completion count without the queue register
      - release before the last write
-     - 7
+     - 9
      - ``+test=reload``. Two-beat tiles whose beats arrive back to back on
        one port. The reference model checks every release of every run
        against the tile's last write.

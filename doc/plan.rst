@@ -592,10 +592,11 @@ before the RTL. The models are run by ``make model`` outside CI, and the
 * The pipeline model covers I2 to the SRAM write cycle by cycle with the
   FIFO, the four candidates of I3, the two replay entries, the drain
   reservation, the owed credit count, the completion count and the release
-  queue. It runs at 2 ports, 2 banks and 2 slots, with tiles of a few beats
-  and 2 credits per port, the smallest size at which beats collide on a bank
-  and a drain reservation. It leaves out beat data, which it tracks as beat
-  identities, and the FIFO depth of 8. It checks credit conservation, that
+  queue. It runs at 2 ports, 2 banks and 2 slots, with 3 credits per port
+  and drain reservations of up to 3 cycles, the smallest size at which a
+  losing FIFO beat is kept behind a full replay queue. It leaves out beat
+  data, which it tracks as beat identities, and the FIFO depth of 8, and it
+  never grants FIFO 1, which needs a third beat in flight on one bank. It checks credit conservation, that
   every beat is held exactly once and written once to its own bank, that no
   port starves, and that every sent beat is written and every complete tile
   released.

@@ -4,9 +4,13 @@ const
   BANKS: 2;
   SLOTS: 2;
   BEATS: 2;               -- beats per tile, one per bank
-  CREDITS: 2;             -- credits per port and FIFO depth
-  RESERVE_RUN: 2;         -- longest run of reserved cycles on one bank
-  WAIT_LIMIT: 5;          -- cycles a port may hold queued beats without a grant
+  CREDITS: 3;             -- credits per port and FIFO depth
+  RESERVE_RUN: 3;         -- longest run of reserved cycles on one bank
+  WAIT_LIMIT: 7;          -- cycles a port may hold queued beats without a grant
+
+-- Three credits and reservation runs of three cycles are the least at which a FIFO beat can lose
+-- behind a full replay queue. Both replay entries must wait on one reserved bank while a third beat
+-- of the port is already in the FIFO.
 
 type
   port_t: 0..PORTS-1;
@@ -15,11 +19,10 @@ type
   lane_t: 0..BEATS-1;
   credit_t: 0..CREDITS;
   fifo_index_t: 0..CREDITS-1;
-  replay_index_t: 0..1;
+  replay_index_t: 0..1;   -- entry 0 is the older
   count_t: 0..BEATS;
   reserve_t: 0..BANKS;    -- BANKS means no bank reserved
   send_t: 0..SLOTS*BEATS+1;  -- 0 none, then one choice per beat, then a stale beat
-  reload_t: 0..SLOTS;     -- SLOTS means no reload
 
   beat_t: record
     slot: slot_t;
@@ -41,6 +44,7 @@ type
 
   slot_state_t: enum { FREE, ARMED, RELEASED };
   beat_status_t: enum { UNSENT, SENT, WRITTEN };
+  candidate_t: enum { NO_OFFER, REPLAY_OLDER, REPLAY_YOUNGER, FIFO_FIRST, FIFO_SECOND };
 
 -- STATE
 var
@@ -52,7 +56,6 @@ var
   fifo: array[port_t] of array[fifo_index_t] of entry_t;
   fifo_count: array[port_t] of credit_t;
   replay: array[port_t] of array[replay_index_t] of entry_t;
-  replay_older: array[port_t] of replay_index_t;
   waiting: array[port_t] of 0..WAIT_LIMIT;
 
   round_robin: array[bank_t] of port_t;
@@ -142,11 +145,11 @@ begin
   return beat;
 end;
 
--- FIFO entry f leaves and the entries behind it move up
-procedure fifo_remove(p: port_t; f: fifo_index_t);
+-- FIFO entry 0 leaves and the entries behind it move up
+procedure fifo_pop(p: port_t);
 begin
   for k: fifo_index_t do
-    if k >= f & k + 1 < fifo_count[p] then
+    if k + 1 < fifo_count[p] then
       fifo[p][k] := fifo[p][k + 1];
     end;
   end;
@@ -154,24 +157,26 @@ begin
   clear_entry(fifo[p][fifo_count[p]]);
 end;
 
+function ready(e: entry_t): boolean;
+begin
+  return e.valid & reserved != e.bank;
+end;
+
 -- ONE CLOCK CYCLE
-procedure cycle(send0: send_t; send1: send_t; reserve_next: reserve_t; reload: reload_t);
+procedure cycle(send0: send_t; send1: send_t; reserve_next: reserve_t);
 var
-  offered: array[port_t] of boolean;
-  offer_bank: array[port_t] of bank_t;
-  offer_replay: array[port_t] of boolean;
-  offer_index: array[port_t] of 0..CREDITS;
+  pick: array[port_t] of candidate_t;
+  offer: array[port_t] of entry_t;
   granted: array[port_t] of boolean;
   requests: array[port_t] of boolean;
-  pops: array[port_t] of 0..2;
+  pops: array[port_t] of 0..3;
   completed: array[slot_t] of boolean;
   head: slot_t;
-  free_entry: replay_index_t;
+  replay_free: boolean;
   send: send_t;
   beat: beat_t;
-  bank: bank_t;
   winner: port_t;
-  order: array[0..1] of replay_index_t;
+  total: 0..CREDITS+3;
 begin
   -- release output seen by the compute tile
   if release_valid then
@@ -229,46 +234,31 @@ begin
 
   -- I3 candidate per port
   for p: port_t do
-    offered[p] := false;
     granted[p] := false;
     pops[p] := 0;
-    undefine offer_bank[p];
-    undefine offer_replay[p];
-    undefine offer_index[p];
-    if replay[p][0].valid & replay[p][1].valid then
-      order[0] := replay_older[p];
-      order[1] := 1 - replay_older[p];
+    undefine offer[p];
+    if ready(replay[p][0]) then
+      pick[p] := REPLAY_OLDER;
+      offer[p] := replay[p][0];
+    elsif ready(replay[p][1]) then
+      pick[p] := REPLAY_YOUNGER;
+      offer[p] := replay[p][1];
+    elsif fifo_count[p] >= 1 & ready(fifo[p][0]) then
+      pick[p] := FIFO_FIRST;
+      offer[p] := fifo[p][0];
+    elsif fifo_count[p] >= 2 & !replay[p][1].valid & ready(fifo[p][1]) then
+      pick[p] := FIFO_SECOND;
+      offer[p] := fifo[p][1];
     else
-      order[0] := 0;
-      order[1] := 1;
-    end;
-    for k: 0..1 do
-      if !offered[p] & replay[p][order[k]].valid then
-        if reserved != replay[p][order[k]].bank then
-          offered[p] := true;
-          offer_replay[p] := true;
-          offer_index[p] := order[k];
-          offer_bank[p] := replay[p][order[k]].bank;
-        end;
-      end;
-    end;
-    for f: fifo_index_t do
-      if !offered[p] & f < fifo_count[p] & f < 2 then
-        if reserved != fifo[p][f].bank then
-          offered[p] := true;
-          offer_replay[p] := false;
-          offer_index[p] := f;
-          offer_bank[p] := fifo[p][f].bank;
-        end;
-      end;
+      pick[p] := NO_OFFER;
     end;
   end;
 
   -- I3 round robin per bank
   for b: bank_t do
     for p: port_t do
-      requests[p] := offered[p];
-      if offered[p] then requests[p] := offer_bank[p] = b; end;
+      requests[p] := pick[p] != NO_OFFER;
+      if requests[p] then requests[p] := offer[p].bank = b; end;
     end;
     clear_entry(write_stage[b]);
     if requests[0] | requests[1] then
@@ -279,43 +269,43 @@ begin
       end;
       granted[winner] := true;
       round_robin[b] := (winner + 1) % PORTS;
-      write_stage[b].valid := true;
-      if offer_replay[winner] then
-        write_stage[b].beat := replay[winner][offer_index[winner]].beat;
-      else
-        write_stage[b].beat := fifo[winner][offer_index[winner]].beat;
-      end;
-      write_stage[b].bank := b;
+      write_stage[b] := offer[winner];
     end;
   end;
 
   -- I3 replay and FIFO update
   for p: port_t do
-    if offered[p] then
-      if offer_replay[p] then
-        if granted[p] then
-          clear_entry(replay[p][offer_index[p]]);
-          if replay[p][1 - offer_index[p]].valid then
-            replay_older[p] := 1 - offer_index[p];
-          end;
-        end;
-      elsif granted[p] then
-        fifo_remove(p, offer_index[p]);
-        pops[p] := 1;
-      elsif !replay[p][0].valid | !replay[p][1].valid then
-        if replay[p][0].valid then free_entry := 1; else free_entry := 0; end;
-        replay[p][free_entry] := fifo[p][offer_index[p]];
-        replay_older[p] := 1 - free_entry;
-        fifo_remove(p, offer_index[p]);
-        pops[p] := 1;
+    replay_free := !replay[p][1].valid;
+
+    if granted[p] & pick[p] = REPLAY_OLDER then
+      replay[p][0] := replay[p][1];
+      clear_entry(replay[p][1]);
+    end;
+    if granted[p] & pick[p] = REPLAY_YOUNGER then
+      clear_entry(replay[p][1]);
+    end;
+
+    -- FIFO 0 moves whenever it is not granted and an entry was free at the start of the cycle
+    if granted[p] & pick[p] = FIFO_FIRST then
+      fifo_pop(p);
+      pops[p] := 1;
+    elsif fifo_count[p] >= 1 & replay_free then
+      if replay[p][0].valid then
+        replay[p][1] := fifo[p][0];
+      else
+        replay[p][0] := fifo[p][0];
       end;
+      fifo_pop(p);
+      pops[p] := 1;
+      if granted[p] & pick[p] = FIFO_SECOND then
+        fifo_pop(p);
+        pops[p] := 2;
+      end;
+    else
+      assert pick[p] != FIFO_SECOND "FIFO 1 offered with the replay queue full";
     end;
 
-    if !replay[p][0].valid | !replay[p][1].valid then
-      undefine replay_older[p];
-    end;
-
-    if granted[p] | (!replay[p][0].valid & !replay[p][1].valid & fifo_count[p] = 0) then
+    if granted[p] | (!replay[p][0].valid & fifo_count[p] = 0) then
       waiting[p] := 0;
     else
       assert waiting[p] < WAIT_LIMIT "port starved";
@@ -350,19 +340,22 @@ begin
       end;
     end;
 
-    -- credit return, one pulse per cycle
+    -- sender takes the pulse registered last cycle
     if credit_pulse[p] then
       sender_credits[p] := sender_credits[p] + 1;
     end;
     if send != 0 then
       sender_credits[p] := sender_credits[p] - 1;
     end;
-    credit_pulse[p] := owed[p] > 0;
-    if owed[p] > 0 then
-      owed[p] := owed[p] - 1;
+
+    -- owed count, one pulse per cycle including this cycle's pops and drop
+    total := owed[p] + pops[p];
+    assert total <= CREDITS "owed credits overflow";
+    credit_pulse[p] := total > 0;
+    if total > 0 then
+      total := total - 1;
     end;
-    assert owed[p] + pops[p] <= CREDITS "owed credits overflow";
-    owed[p] := owed[p] + pops[p];
+    owed[p] := total;
   end;
 
   -- drain reservation for the next cycle
@@ -374,14 +367,6 @@ begin
     end;
   end;
   reserved := reserve_next;
-
-  -- drain of the last row and reload of a released slot
-  if reload != SLOTS then
-    state[reload] := ARMED;
-    written[reload] := 0;
-    release_seen[reload] := false;
-    for l: lane_t do status[reload][l] := UNSENT; end;
-  end;
 end;
 
 -- RESET
@@ -395,7 +380,6 @@ begin
     for f: fifo_index_t do clear_entry(fifo[p][f]); end;
     fifo_count[p] := 0;
     for r: replay_index_t do clear_entry(replay[p][r]); end;
-    undefine replay_older[p];
     waiting[p] := 0;
   end;
   for b: bank_t do
@@ -418,15 +402,28 @@ begin
 end;
 
 -- INPUTS PER CYCLE
-ruleset send0: send_t; send1: send_t; reserve_next: reserve_t; reload: reload_t do
+ruleset send0: send_t; send1: send_t; reserve_next: reserve_t do
   rule "cycle"
     send_legal(0, send0) & send_legal(1, send1)
     & (send0 = 0 | send0 != send1 | send0 > SLOTS*BEATS)
     & (reserve_next = BANKS | reserve_count[reserve_next] < RESERVE_RUN)
-    & (reload = SLOTS | (state[reload] = RELEASED & release_seen[reload]))
   ==>
   begin
-    cycle(send0, send1, reserve_next, reload);
+    cycle(send0, send1, reserve_next);
+  end;
+end;
+
+-- A reload between two cycles stands for the drain's last row and the descriptor at the end of the
+-- earlier cycle. As a rule of its own it keeps the cycle rule's input set small.
+ruleset slot: slot_t do
+  rule "reload"
+    state[slot] = RELEASED & release_seen[slot]
+  ==>
+  begin
+    state[slot] := ARMED;
+    written[slot] := 0;
+    release_seen[slot] := false;
+    for l: lane_t do status[slot][l] := UNSENT; end;
   end;
 end;
 
@@ -434,6 +431,11 @@ end;
 invariant "credits conserved"
   forall p: port_t do
     sender_credits[p] + (credit_pulse[p] ? 1 : 0) + (i2[p].valid ? 1 : 0) + fifo_count[p] + owed[p] = CREDITS
+  end;
+
+invariant "replay entries in age order"
+  forall p: port_t do
+    replay[p][1].valid -> replay[p][0].valid
   end;
 
 invariant "every sent beat held exactly once"
