@@ -1,6 +1,8 @@
 set corners {SS FF}
 source $::env(FLOW_SCRIPTS)/open.tcl
 source $::env(FLOW_SCRIPTS)/report.tcl
+source $::env(FLOW_SCRIPTS)/clock_tree.tcl
+source $::env(FLOW_SCRIPTS)/scan_chains.tcl
 
 set block [ord::get_db_block]
 
@@ -11,69 +13,57 @@ set_wire_rc -clock -layer $cts_wire_layer
 # SRAM CLOCKS
 # The tree builder would put the SRAMs on a macro tree of their own and clock
 # them far from their input registers. Their clock pins leave the net for the
-# build and join the register tree afterwards.
-set sram_clocks {}
+# build and get taps of their own on the register tree afterwards.
+set srams {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm clk]
-    lappend sram_clocks [$inst getName]
-    $pin disconnect
+    lappend srams $inst
+    [$inst findITerm clk] disconnect
 }
 
 # TREE
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
-set_propagated_clock [all_clocks]
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -max_skew $cts_max_skew
 
-# The clock gate ahead of a register, through the buffers of the tree.
-proc clock_gate_of {inst} {
-    set iterm [$inst findITerm CLK]
-    for {set depth 0} {$depth < 20} {incr depth} {
-        set driver ""
-        foreach candidate [[$iterm getNet] getITerms] {
-            if {[$candidate isOutputSignal]} { set driver $candidate }
-        }
-        if {$driver eq ""} { return "" }
-        set cell [$driver getInst]
-        if {[string match ICG* [[$cell getMaster] getName]]} { return $cell }
-        set iterm [$cell findITerm A]
-        if {$iterm eq "NULL"} { return "" }
-    }
-    return ""
-}
-
-# An SRAM takes its clock from the net into the clock gate of its own input
-# registers, so it is clocked one gate and one leaf ahead of them. That
-# keeps its input hold of 50 ps at the fast corner without delay chains.
-foreach name $sram_clocks {
-    set sram [$block findInst $name]
-    set gate ""
-    foreach iterm [$sram getITerms] {
-        if {![string match wd_in* [[$iterm getMTerm] getName]]} continue
-        set register [driving_register $iterm]
-        if {$register ne ""} {
-            set gate [clock_gate_of $register]
-        }
-        if {$gate ne ""} break
-    }
-    if {$gate eq ""} {
-        error "no clock gate found ahead of the input registers of $name"
-    }
-    [$sram findITerm clk] connect [[$gate findITerm CLK] getNet]
-}
-
-# TIMING AFTER THE TREE
 # Port budgets count from the mean arrival at the registers once the tree is
 # built, so the constraints are read again.
 set ::clock_tree_built 1
 read_constraints
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_clock_arrivals $reports/cts_sram_clocks.rpt
 
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# SRAM CLOCK TAPS
+set report [open $reports/cts_sram_clocks.rpt w]
+tap_sram_clocks $srams clk $sram_clock_lead $sram_clock_buffer 8 $report
+close $report
+
+# SCAN CHAINS IN TREE ORDER
+# The chains are stitched again in the order of the tree, so that shift
+# paths run between flops of one leaf or of near branches.
+set record [open [file dirname $::env(FLOW_OUT)]/chains.txt w]
+set report [open $reports/cts_scan_chains.rpt w]
+foreach {clock chains first_chain} {clk 16 0 pclk 1 16} {
+    set flops [tree_order $clock]
+    if {[llength $flops] != [llength [scan_flops $clock]]} {
+        error "the tree of $clock reaches [llength $flops] of [llength [scan_flops $clock]] scan flops"
+    }
+    puts $report "$clock: [llength $flops] flops on $::chain_steps clock nets"
+    stitch_chains $flops $clock $chains $first_chain $record $report
+}
+close $record
+puts $report "buffers removed from old scan nets: [remove_dead_buffers]"
+check_chains $report
+close $report
+
+# REPAIR
+estimate_parasitics -placement
+report_clock_arrivals $reports/cts_sram_clocks_before_repair.rpt
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+# The delay cells serve hold alone, so they are freed for this repair only.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose -report_file_name $reports/cts_placement.rpt
 
@@ -82,5 +72,6 @@ estimate_parasitics -placement
 report_stage cts
 report_clock_skew > $reports/cts_skew.rpt
 report_clock_arrivals $reports/cts_sram_clocks_final.rpt
+report_port_registers clk $reports/cts_port_registers.rpt
 
 save_stage

@@ -30,16 +30,6 @@ if {[info exists ::env(FLOW_IN)] && $::env(FLOW_IN) ne ""} {
     link_design $::env(FLOW_TOP)
 }
 
-# CONSTRAINTS
-# The layout leaves scan_en free, where the functional mode holds it low, so
-# that the shift paths from QN to SI are timed and get their hold repair.
-proc read_constraints {} {
-    foreach sdc $::env(FLOW_SDC) {
-        read_sdc $sdc
-    }
-    unset_case_analysis [get_ports scan_en]
-}
-read_constraints
 source $tech_layers
 set_dont_use $dont_use
 proc set_layers {} {
@@ -48,6 +38,42 @@ proc set_layers {} {
 if {[info exists ::env(FLOW_IN)] && $::env(FLOW_IN) ne ""} {
     set_layers
 }
+
+# WIRES
+# A stage names how its wires are priced: by placement, by the global routes
+# or by extraction of the detailed routes.
+if {![info exists wires]} {
+    set wires placement
+}
+proc price_wires {} {
+    switch $::wires {
+        placement { estimate_parasitics -placement }
+        global { estimate_parasitics -global_routing }
+        extracted { extract_parasitics -ext_model_file $::tech_rcx -for_timing }
+    }
+}
+
+# CONSTRAINTS
+# The layout leaves scan_en free, where the functional mode holds it low, so
+# that the shift paths from QN to SI are timed and get their hold repair. The
+# flow check holds it, as sign-off does.
+# Behind the tree, port budgets count from the mean clock arrival, so the
+# wires are priced before the constraints are read.
+proc read_constraints {} {
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        price_wires
+    }
+    foreach sdc $::env(FLOW_SDC) {
+        read_sdc $sdc
+    }
+    if {![info exists ::free_scan_enable] || $::free_scan_enable} {
+        unset_case_analysis [get_ports scan_en]
+    }
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
+read_constraints
 
 proc save_stage {} {
     write_db $::env(FLOW_OUT)

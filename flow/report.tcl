@@ -20,6 +20,7 @@ proc report_stage {stage} {
     set slvt 0
     set flops 0
     set buffers 0
+    set hold_buffers 0
     set cell_area 0.0
     set tap_area 0.0
     set macro_area 0.0
@@ -42,6 +43,7 @@ proc report_stage {stage} {
         if {[string match *_SL [$master getName]]} { incr slvt }
         if {[string match *DFF* [$master getName]] || [string match SDF* [$master getName]]} { incr flops }
         if {[string match BUF* [$master getName]]} { incr buffers }
+        if {[string match hold* [$inst getName]]} { incr hold_buffers }
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -61,6 +63,7 @@ proc report_stage {stage} {
     puts $out "placed cells $cells (no taps, fill or decap)"
     puts $out "flops $flops"
     puts $out "buffers $buffers"
+    puts $out "hold buffers $hold_buffers"
     puts $out "taps $taps"
     puts $out [format "SLVT cells %d (%.1f%%)" $slvt [expr {100.0 * $slvt / max(1, $cells)}]]
     puts $out [format "cell area %.1f um2, tap area %.1f um2, macro area %.1f um2" $cell_area $tap_area $macro_area]

@@ -6,6 +6,7 @@ set tech_lef $tech_dir/asap7_7m_tech.lef
 set tech_layers $tech_dir/layers.tcl
 set tech_tracks $tech_dir/tracks.tcl
 set tech_rcx $tech_dir/rcx_7m.rules
+set tech_lyt $tech_dir/asap7_7m.lyt
 set macro_lef $platform_dir/lef/fakeram_256x128.lef
 set macro_lib $lib_dir/fakeram_256x128.lib
 set site asap7sc7p5t
@@ -41,10 +42,15 @@ set dont_use {
 set tap_master TAPCELL_ASAP7_75t_L
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
+# Fillers and decaps of both flavours, since a gap takes the implant of the
+# cells beside it.
 set fill_masters {
     FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
     DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L
     DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+    FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+    DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL
+    DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL
 }
 
 # SYNTHESIS
@@ -73,12 +79,33 @@ set cts_root_buffer BUFx24_ASAP7_75t_L
 set cts_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_cluster_size 24
 set cts_cluster_diameter 40
-set sram_clock_lead {30 40}
-set hold_margin 10
+set cts_max_skew 30
+# Hold keeps a small margin ahead of routing. At 10 ps it took about 4,000
+# buffers at each of the clock tree and the global route.
+set hold_margin 3
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set setup_margin 0
 
+# The SRAMs are clocked ahead of their input registers at FF, so that their
+# 50 ps of input hold needs no delay chains. With 8 ps of uncertainty and
+# about 22 ps from clock to output at FF, a lead of 35 ps left the inputs
+# some 10 ps short, so the lead is 45 ps.
+set sram_clock_lead 45
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
+
 # ROUTING
-set route_adjustment 0.25
+# A share of each layer is held back from global routing for the detailed
+# router. At 0.25 the north band overflowed by about 1,000 tracks.
+set route_adjustment 0.10
+set route_time_limit 5400
 set route_min_layer M2
 set route_max_layer M7
 set clock_min_layer M4
+
+# ECO
+# Rounds of repair on the extracted wires of the routed block. Setup is left
+# to this stage. Rounds for small gains too, since without them the repair
+# stopped 1 to 2 ps short on the I3 loop.
+set eco_rounds 5
+set eco_setup_margin 5
+set eco_hold_margin 3

@@ -59,30 +59,70 @@ $(eval $(call layout_stage,floorplan,floorplan,synth,flow/pins.tcl,$(TECH_HASH) 
 $(eval $(call layout_stage,grid,pdn,floorplan,scripts/feed_lattice.tcl scripts/power_sources.tcl,))
 $(eval $(call layout_stage,scan_swap,scan_swap,grid,,))
 $(eval $(call layout_stage,place,place,scan_swap,flow/pins.tcl,$(call settings_hash,PLACEMENT)))
-$(eval $(call layout_stage,scan_stitch,scan_stitch,place,,))
+$(eval $(call layout_stage,scan_stitch,scan_stitch,place,flow/scan_chains.tcl,))
 $(eval $(call layout_stage,detail_place,detail_place,scan_stitch,,))
-$(eval $(call layout_stage,cts,cts,detail_place,,$(call settings_hash,CLOCK TREE)))
-$(eval $(call layout_stage,route_global,route_global,cts,,))
+$(eval $(call layout_stage,cts,cts,detail_place,flow/clock_tree.tcl flow/scan_chains.tcl,$(call settings_hash,CLOCK TREE)))
+$(eval $(call layout_stage,route_global,route_global,cts,,$(call settings_hash,ROUTING)))
 $(eval $(call layout_stage,route_detail,route_detail,route_global,,))
-$(eval $(call layout_stage,final,finish,route_detail,,))
+$(eval $(call layout_stage,eco,eco,route_detail,,$(call settings_hash,ECO)))
+$(eval $(call layout_stage,final,finish,eco,flow/stream_gds.py,))
 
 # TARGETS
-.PHONY: synth floorplan place cts route final picture
+.PHONY: synth floorplan place cts route final views picture flow-check
 synth: $(synth_STAMP)
 floorplan: $(grid_STAMP)
 place: $(detail_place_STAMP)
 cts: $(cts_STAMP)
-route: $(route_detail_STAMP)
-final: $(final_STAMP)
+route: $(eco_STAMP)
+final: $(final_STAMP) $(FLOW_RUN)/final/$(FLOW_TOP).png
 
 # Picture of the last DEF of a stage, PICTURE_STAGE=detail_place by default.
 PICTURE_STAGE ?= detail_place
 PICTURE_WIDTH ?= 1200
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 picture:
 	test -f $(FLOW_RUN)/$(PICTURE_STAGE)/$(FLOW_TOP).def
 	$(FLOW_ENV) FLOW_DEF=$(abspath $(FLOW_RUN)/$(PICTURE_STAGE)/$(FLOW_TOP).def) \
 	    FLOW_PICTURE=$(abspath $(FLOW_RUN)/$(PICTURE_STAGE)/$(FLOW_TOP).png) FLOW_PICTURE_SUPPLY=false \
-	    FLOW_PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -exit flow/picture.tcl > $(FLOW_RUN)/$(PICTURE_STAGE)/picture.log 2>&1 \
+	    FLOW_PICTURE_WIDTH=$(PICTURE_WIDTH) $(PICTURE_RUN) > $(FLOW_RUN)/$(PICTURE_STAGE)/picture.log 2>&1 \
 	    || { tail -20 $(FLOW_RUN)/$(PICTURE_STAGE)/picture.log; exit 1; }
 	@echo $(FLOW_RUN)/$(PICTURE_STAGE)/$(FLOW_TOP).png
+
+# The picture of the final layout, for the README, leaves out the wires and
+# the supply grid, so that the SRAM row and the cell bands show.
+$(FLOW_RUN)/final/$(FLOW_TOP).png: $(final_STAMP)
+	$(FLOW_ENV) FLOW_DEF=$(abspath $(FLOW_RUN)/final/$(FLOW_TOP).def) FLOW_PICTURE=$(abspath $@) \
+	    FLOW_PICTURE_SUPPLY=false FLOW_PICTURE_WIRES=false FLOW_PICTURE_WIDTH=800 \
+	    $(PICTURE_RUN) > $(FLOW_RUN)/final/picture.log 2>&1 \
+	    || { tail -20 $(FLOW_RUN)/final/picture.log; exit 1; }
+
+# HAND-OFF VIEWS
+# Each corner's timing model and parasitics come from a session of its own.
+VIEW_CORNERS := SS TT FF
+views_HASH := $(call content_hash,flow/views.tcl $(FLOW_COMMON),$(final_HASH) $(VIEW_CORNERS))
+views_STAMP := $(FLOW_RUN)/views/stamp.$(views_HASH)
+$(views_STAMP): | $(final_STAMP)
+	rm -rf $(FLOW_RUN)/views
+	mkdir -p $(FLOW_RUN)/views
+	for corner in $(VIEW_CORNERS); do \
+	    $(FLOW_ENV) FLOW_IN=$(abspath $(final_DB)) FLOW_CORNER=$$corner FLOW_VIEWS=$(abspath $(FLOW_RUN)/views) \
+	        FLOW_REPORTS=$(abspath $(FLOW_RUN)/views/reports) \
+	        timeout $(STAGE_TIMEOUT) $(LAYOUT_RUN) flow/views.tcl > $(FLOW_RUN)/views/views_$$corner.log 2>&1 \
+	        || { tail -20 $(FLOW_RUN)/views/views_$$corner.log; exit 1; }; \
+	done
+	ls $(FLOW_RUN)/views
+	touch $@
+
+views: $(views_STAMP)
+
+# FLOW CHECK
+# The routed block against the constraints, the macros, the supplies, the
+# router's checker and the slack that signoff/pending does not excuse.
+flow-check: $(eco_STAMP)
+	rm -rf $(FLOW_RUN)/check
+	mkdir -p $(FLOW_RUN)/check
+	$(FLOW_ENV) FLOW_IN=$(abspath $(eco_DB)) FLOW_PENDING=$(abspath signoff/pending) \
+	    FLOW_REPORTS=$(abspath $(FLOW_RUN)/check) \
+	    timeout $(STAGE_TIMEOUT) $(LAYOUT_RUN) flow/check.tcl > $(FLOW_RUN)/check/check.log 2>&1; \
+	status=$$?; cat $(FLOW_RUN)/check/check.rpt 2>/dev/null || tail -20 $(FLOW_RUN)/check/check.log; \
+	test $$status -eq 0 && grep -qx "FLOW CHECK PASS" $(FLOW_RUN)/check/check.rpt
