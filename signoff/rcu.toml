@@ -2,10 +2,14 @@ include = "signoff/rcu.limits.toml"
 design = "design.json"
 patience = 3
 
-[files]
+[vars]
 synth = "build/rcu/synth/rcu.v"
-def = "build/rcu/final/rcu.def"
-gds = "build/rcu/final/rcu.gds"
+final = "build/rcu/final"
+
+[files]
+synth = "$synth"
+def = "$final/rcu.def"
+gds = "$final/rcu.gds"
 
 [platform]
 lef = ["build/tech/asap7_7m_tech.lef",
@@ -59,3 +63,46 @@ reason = "APB4 protection attribute; the block grants every access alike"
 what = "unread_input"
 names = ["desc_data[5]", "desc_data[6]", "desc_data[7]", "desc_data[12]", "desc_data[13]", "desc_data[14]", "desc_data[15]", "desc_data[26]", "desc_data[27]", "desc_data[28]", "desc_data[29]", "desc_data[30]", "desc_data[31]", "desc_data[40]", "desc_data[41]", "desc_data[42]", "desc_data[43]", "desc_data[44]", "desc_data[45]", "desc_data[46]", "desc_data[47]", "desc_data[48]", "desc_data[49]", "desc_data[50]", "desc_data[51]", "desc_data[52]", "desc_data[53]", "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
 reason = "reserved descriptor fields, ignored as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pstrb[2]", "apb_pstrb[3]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned and at most 10 bits wide, so the byte offset, the upper strobes and the upper write data select nothing"
+
+# SUPPLY FEED POINTS
+# Written by flow/pdn.tcl (scripts/power_sources.tcl) from the frozen outline: the M7 feed
+# array of 50 um, VSS offset from VDD by half a pitch, each point on a strap crossing.
+[power]
+sources.VDD = [["M7", 8.528, 5.136], ["M7", 58.448, 5.136], ["M7", 108.368, 5.136], ["M7", 158.288, 5.136], ["M7", 208.208, 5.136], ["M7", 258.128, 5.136], ["M7", 308.048, 5.136], ["M7", 357.968, 5.136], ["M7", 8.528, 55.056], ["M7", 58.448, 55.056], ["M7", 108.368, 55.056], ["M7", 158.288, 55.056], ["M7", 208.208, 55.056], ["M7", 258.128, 55.056], ["M7", 308.048, 55.056], ["M7", 357.968, 55.056], ["M7", 8.528, 104.976], ["M7", 58.448, 104.976], ["M7", 108.368, 104.976], ["M7", 158.288, 104.976], ["M7", 208.208, 104.976], ["M7", 258.128, 104.976], ["M7", 308.048, 104.976], ["M7", 357.968, 104.976], ["M7", 8.528, 154.896], ["M7", 58.448, 154.896], ["M7", 108.368, 154.896], ["M7", 158.288, 154.896], ["M7", 208.208, 154.896], ["M7", 258.128, 154.896], ["M7", 308.048, 154.896], ["M7", 357.968, 154.896]]
+sources.VSS = [["M7", 33.488, 30.096], ["M7", 83.408, 30.096], ["M7", 133.328, 30.096], ["M7", 183.248, 30.096], ["M7", 233.168, 30.096], ["M7", 283.088, 30.096], ["M7", 333.008, 30.096], ["M7", 33.488, 80.016], ["M7", 83.408, 80.016], ["M7", 133.328, 80.016], ["M7", 183.248, 80.016], ["M7", 233.168, 80.016], ["M7", 283.088, 80.016], ["M7", 333.008, 80.016], ["M7", 33.488, 129.936], ["M7", 83.408, 129.936], ["M7", 133.328, 129.936], ["M7", 183.248, 129.936], ["M7", 233.168, 129.936], ["M7", 283.088, 129.936], ["M7", 333.008, 129.936], ["M7", 33.488, 179.856], ["M7", 83.408, 179.856], ["M7", 133.328, 179.856], ["M7", 183.248, 179.856], ["M7", 233.168, 179.856], ["M7", 283.088, 179.856], ["M7", 333.008, 179.856]]
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.acknowledge"]
+reason = "the APB bridge's request and acknowledge toggles, each through a two-flop synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb.u_apb_reset.stage1", "u_apb.u_apb_reset.stage2"]
+modes = ["func"]
+reason = "APB reset pin into its own synchronizer: asynchronous assertion, synchronous release"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin into the clk synchronizers (core and both output-gate copies) and the pclk copy inside the bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_addr", "u_apb.held_write", "u_apb.acc_wdata", "u_apb.acc_strb"]
+to = ["u_apb.acc_addr", "u_apb.acc_write", "u_regs.clear_q", "u_regs.err_status", "u_regs.hash_mask"]
+reason = "address, direction, write data and strobes are held in pclk from the request toggle until the acknowledge, and clk loads them only after the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.rdata_q", "u_apb.err_q"]
+to = ["u_apb.apb_prdata", "u_apb.pslverr_q"]
+reason = "read data and error are held in clk until the next request, and pclk loads them only after the synchronized acknowledge toggle"
