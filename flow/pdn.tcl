@@ -29,21 +29,27 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # M5 straps go in close VDD and VSS pairs at a pitch under the width of a
 # channel row, so that the taps at every channel mouth reach both nets.
-set m5_width 0.12
+set m5_width 0.504
 set m5_pitch 5.4
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset 1.35 -spacing 0.072 -snap_to_grid -extend_to_boundary
 
 # The M6 and M7 pitches are whole tracks near 50 um over an odd number, so
 # that a strap of each net crosses every feed point of that net.
 set m6_width 0.544
-set m6_pitch 9.984
+set m6_pitch 7.168
 lassign [strap_phase [expr {$feed_y - $core_y - $m6_width / 2}] $m6_pitch] m6_offset m6_first
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $m6_offset -starts_with $m6_first -spacing [expr {$m6_pitch / 2 - $m6_width}] -snap_to_grid -extend_to_boundary
 
+# Each M7 strap is two wires of 0.544 um, the widest in the layer's width
+# table, 11 tracks apart. The second wire spreads the current that enters at
+# a feed point, where most of the drop was.
 set m7_width 0.544
 set m7_pitch 9.984
+set m7_step 0.704
 lassign [strap_phase [expr {$feed_x - $core_x - $m7_width / 2}] $m7_pitch] m7_offset m7_first
-add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset -starts_with $m7_first -spacing [expr {$m7_pitch / 2 - $m7_width}] -snap_to_grid -extend_to_boundary
+foreach shift [list 0 $m7_step] {
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_offset + $shift}] -starts_with $m7_first -spacing [expr {$m7_pitch / 2 - $m7_width}] -snap_to_grid -extend_to_boundary
+}
 
 # STRAP CONNECTIONS
 add_pdn_connect -grid core -layers {M1 M2}
