@@ -40,6 +40,12 @@ set row_height 0.27
 set site_width 0.054
 set core_height [expr {2.16 * ceil($core_height / 2.16)}]
 set core_width [expr {$site_width * 8 * ceil($core_width / ($site_width * 8))}]
+
+# The outline was frozen with the RTL at 56% utilization of the synthesized
+# cells and the SRAMs; later netlists keep it.
+if {[llength $frozen_core] == 2} {
+  lassign $frozen_core core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \

@@ -58,6 +58,7 @@ set synth_corner SS
 
 # FLOORPLAN
 set utilization 0.56
+set frozen_core {365.472 183.600}
 set aspect 2.0
 set core_margin 1.08
 set channel_width 7.5

@@ -73,8 +73,8 @@ reason = "registers are word aligned and at most 10 bits wide, so the byte offse
 # Written by flow/pdn.tcl (scripts/power_sources.tcl) from the frozen outline: the M7 feed
 # array of 50 um, VSS offset from VDD by half a pitch, each point on a strap crossing.
 [power]
-sources.VDD = [["M7", 8.528, 5.136], ["M7", 58.448, 5.136], ["M7", 108.368, 5.136], ["M7", 158.288, 5.136], ["M7", 208.208, 5.136], ["M7", 258.128, 5.136], ["M7", 308.048, 5.136], ["M7", 357.968, 5.136], ["M7", 8.528, 55.056], ["M7", 58.448, 55.056], ["M7", 108.368, 55.056], ["M7", 158.288, 55.056], ["M7", 208.208, 55.056], ["M7", 258.128, 55.056], ["M7", 308.048, 55.056], ["M7", 357.968, 55.056], ["M7", 8.528, 104.976], ["M7", 58.448, 104.976], ["M7", 108.368, 104.976], ["M7", 158.288, 104.976], ["M7", 208.208, 104.976], ["M7", 258.128, 104.976], ["M7", 308.048, 104.976], ["M7", 357.968, 104.976], ["M7", 8.528, 154.896], ["M7", 58.448, 154.896], ["M7", 108.368, 154.896], ["M7", 158.288, 154.896], ["M7", 208.208, 154.896], ["M7", 258.128, 154.896], ["M7", 308.048, 154.896], ["M7", 357.968, 154.896]]
-sources.VSS = [["M7", 33.488, 30.096], ["M7", 83.408, 30.096], ["M7", 133.328, 30.096], ["M7", 183.248, 30.096], ["M7", 233.168, 30.096], ["M7", 283.088, 30.096], ["M7", 333.008, 30.096], ["M7", 33.488, 80.016], ["M7", 83.408, 80.016], ["M7", 133.328, 80.016], ["M7", 183.248, 80.016], ["M7", 233.168, 80.016], ["M7", 283.088, 80.016], ["M7", 333.008, 80.016], ["M7", 33.488, 129.936], ["M7", 83.408, 129.936], ["M7", 133.328, 129.936], ["M7", 183.248, 129.936], ["M7", 233.168, 129.936], ["M7", 283.088, 129.936], ["M7", 333.008, 129.936], ["M7", 33.488, 179.856], ["M7", 83.408, 179.856], ["M7", 133.328, 179.856], ["M7", 183.248, 179.856], ["M7", 233.168, 179.856], ["M7", 283.088, 179.856], ["M7", 333.008, 179.856]]
+sources.VDD = [["M7", 8.528, 5.136], ["M7", 59.152, 5.136], ["M7", 109.072, 5.136], ["M7", 158.992, 5.136], ["M7", 208.912, 5.136], ["M7", 258.832, 5.136], ["M7", 308.752, 5.136], ["M7", 358.672, 5.136], ["M7", 8.528, 55.312], ["M7", 59.152, 55.312], ["M7", 109.072, 55.312], ["M7", 158.992, 55.312], ["M7", 208.912, 55.312], ["M7", 258.832, 55.312], ["M7", 308.752, 55.312], ["M7", 358.672, 55.312], ["M7", 8.528, 105.488], ["M7", 59.152, 105.488], ["M7", 109.072, 105.488], ["M7", 158.992, 105.488], ["M7", 208.912, 105.488], ["M7", 258.832, 105.488], ["M7", 308.752, 105.488], ["M7", 358.672, 105.488], ["M7", 8.528, 155.664], ["M7", 59.152, 155.664], ["M7", 109.072, 155.664], ["M7", 158.992, 155.664], ["M7", 208.912, 155.664], ["M7", 258.832, 155.664], ["M7", 308.752, 155.664], ["M7", 358.672, 155.664]]
+sources.VSS = [["M7", 33.488, 30.224], ["M7", 84.112, 30.224], ["M7", 134.032, 30.224], ["M7", 183.952, 30.224], ["M7", 233.872, 30.224], ["M7", 283.792, 30.224], ["M7", 333.712, 30.224], ["M7", 33.488, 80.400], ["M7", 84.112, 80.400], ["M7", 134.032, 80.400], ["M7", 183.952, 80.400], ["M7", 233.872, 80.400], ["M7", 283.792, 80.400], ["M7", 333.712, 80.400], ["M7", 33.488, 130.576], ["M7", 84.112, 130.576], ["M7", 134.032, 130.576], ["M7", 183.952, 130.576], ["M7", 233.872, 130.576], ["M7", 283.792, 130.576], ["M7", 333.712, 130.576], ["M7", 33.488, 180.752], ["M7", 84.112, 180.752], ["M7", 134.032, 180.752], ["M7", 183.952, 180.752], ["M7", 233.872, 180.752], ["M7", 283.792, 180.752], ["M7", 333.712, 180.752]]
 
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]
