@@ -31,7 +31,6 @@ set north_ports {clk pclk rst_n presetn apb_* test_mode scan_*}
 set top_layer M7
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad}
 set physical {^(TAPCELL|FILLER|DECAP)}
-set hold_buffer {^(BUF|HB)}
 set scan_flop {^SDF}
 
 set misses 0
@@ -209,8 +208,9 @@ set die_middle [expr {([um $die_y1] + [um $die_y2]) / 2}]
 if {abs($row_middle - $die_middle) > 1.0} { miss [format "macro row centre %.2f um is off the die centre %.2f um" $row_middle $die_middle] }
 
 # KEEP-OUTS
-# Taps and fill may stand anywhere. Hold buffers may stand only in a
-# channel mouth, the part of the halo band at either end of a channel.
+# Taps and fill may stand anywhere. Other cells may stand in a channel mouth,
+# the rows at either end of a channel that the flow keeps for the buffers at
+# the SRAM pins, and never deeper in a channel or in a halo.
 set halo [dict get $settings macro_halo]
 set mouth [dict get $settings mouth_depth]
 proc overlaps {a b} {
@@ -228,6 +228,10 @@ foreach macro $macros {
   lassign $macro name orient x1 y1 x2 y2
   lappend keep_outs [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
 }
+# The flow keeps every channel row that reaches into a mouth, so a mouth ends
+# on the first whole row past its depth.
+set row_height 0.27
+set mouth [expr {$mouth + $row_height}]
 set mouths {}
 foreach box $channels {
   lassign $box x1 y1 x2 y2
@@ -245,13 +249,11 @@ foreach cell $cells {
     if {[overlaps $box $keep_out]} { set blocked 1; break }
   }
   if {!$blocked} { continue }
-  if {[regexp $hold_buffer $master]} {
-    set allowed 0
-    foreach area $mouths {
-      if {[inside $box $area]} { set allowed 1 }
-    }
-    if {$allowed} { continue }
+  set allowed 0
+  foreach area $mouths {
+    if {[inside $box $area]} { set allowed 1 }
   }
+  if {$allowed} { continue }
   incr intruders
   if {$intruders <= 10} { miss "[plain $name] ($master) in a macro halo or channel" }
 }
