@@ -19,7 +19,24 @@ module rcu_reset_sync (
     end
   end
 
-  // Scan shift drives the reset from the pin so that no flop waits on the synchronizer.
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // TEST BYPASS
+  // Scan shift drives the reset from the pin so that no flop waits on the
+  // synchronizer. The select is built from kit cells because synthesis added
+  // a consensus term (rst_n_in OR stage2) to a written mux, which let the raw
+  // reset reach every flop in functional mode as well.
+  wire functional_mode;
+
+  INVx1_ASAP7_75t_L u_mode_inverter (
+    .A (test_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_L u_reset_select (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (functional_mode),
+    .B2 (stage2),
+    .Y  (rst_n_out)
+  );
 
 endmodule
