@@ -108,7 +108,7 @@ set clock_min_layer M4
 # to this stage. Rounds for small gains too, since without them the repair
 # stopped 1 to 2 ps short on the I3 loop.
 set eco_rounds 8
-set eco_setup_margin 10
+set eco_setup_margin 20
 # Sign-off's extraction read FF hold 5 ps worse than this stage's, so hold
 # keeps 8 ps here.
 set eco_hold_margin 8
