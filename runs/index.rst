@@ -38,3 +38,33 @@ where a path meets an SRAM, so those are estimates.
      - not routed
      - 91,428
      - not recorded
+   * - :doc:`r03_first_signoff`
+     - 40dcac1
+     - sign-off (whole)
+     - +10.4
+     - 0
+     - +5.2
+     - 4 edges, 1 track each
+     - 0
+     - 99,069
+     - 59.2%
+   * - :doc:`r04_grid_and_reset_bypass` (second run)
+     - 176f77c
+     - sign-off (stopped in DRC)
+     - met
+     - 0
+     - -2.1 (FF)
+     - 63 edges
+     - 0
+     - 105,312
+     - 60.1%
+   * - :doc:`r04_grid_and_reset_bypass` (partial run)
+     - 24c09c8
+     - sign-off (timing and logic only)
+     - -1.0
+     - -1.0
+     - met
+     - not recorded
+     - 0
+     - 106,390
+     - 60.2%

@@ -7,8 +7,8 @@ Two runs of the sign-off command followed the first one
 Second whole run, on the strengthened grid
 ------------------------------------------
 
-The layout of commit 6de5225 with the grid of the next commit (paired M7
-straps, M6 at 50/7 um, wider M5 pairs) and buffers on every port. The run was
+The layout of commit 176f77c, with the strengthened grid (paired M7 straps,
+M6 at 50/7 um, wider M5 pairs), buffers on every port and the frozen outline. The run was
 stopped during DRC, once every other layout and timing check had reported,
 because the crossings fault below needed a new layout anyway.
 
@@ -54,7 +54,9 @@ Partial run on the layout after the fix
 ---------------------------------------
 
 ``--only structure,crossings,equiv,slack,clocks,electrical`` on the layout of
-commit efe3f24 with the ECO hold margin of 8 ps:
+commit 24c09c8 (the fix of commit efe3f24 and an ECO hold margin of 8 ps).
+The run was stopped before ``clocks`` reported, to free the machine for the
+next whole run.
 
 ::
 

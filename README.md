@@ -1,0 +1,102 @@
+# Ulundi-RCU
+
+The Ulundi-RCU is the HBM return coalescer of an AI training accelerator. It
+takes read returns from eight credit-based pseudo-channel ports, writes each
+16-byte beat into its place in a staged 2 KB tile held in 16 SRAM banks
+(ASAP7 `fakeram_256x128`), releases finished tiles to the compute tile and
+returns them as 1024-bit rows at a fixed latency of 8 cycles. A 32-slot
+descriptor table, a conflict arbiter with replay queues, an 8-to-16 write
+crossbar, per-slot completion counters and an APB4 register port on its own
+clock complete it. The block is one flat level on ASAP7 with the routing
+stack cut to M1 to M7, at 1.4 GHz.
+
+![layout](doc/layout.png)
+
+## Targets and results
+
+Figures come from the runs recorded in [runs/index.rst](runs/index.rst): the
+whole sign-off run on the layout of commit 40dcac1 (r03), the second whole run
+on the strengthened grid of commit 176f77c (r04, stopped in DRC), and the
+timing and logic run on the layout of commit 24c09c8 after the reset-bypass
+fix (r04). The block is **not signed off**: no run has given SIGNOFF PASS.
+
+| target (the specification's) | limit | measured | source |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C, 5% OCV | setup slack >= 0 | -1.0 ps on one endpoint at SS, func (24c09c8); met in both modes at every corner on 40dcac1 (+10.4 ps) | sign-off runs r03, r04 |
+| hold at SS and FF | slack >= 0 | met at every corner (24c09c8); -2.1 ps at FF on 176f77c | sign-off runs r04 |
+| intake | >= 5.0 beats per cycle | 5.106 | bench `+test=workload` |
+| drain rate | >= 5.0 beats per cycle | 5.061 | bench `+test=workload` |
+| drain latency | <= 9 cycles | 8 | every bench run that drains |
+| SLVT share | <= 32% of cells | 15.1% (24c09c8) | `scripts/slvt_share.tcl` on the final DEF |
+| static IR drop per rail, 2.0 mW per SRAM | <= 3% | VDD 2.56%, VSS 2.72% (176f77c); 3.95% on the first grid | sign-off runs r03, r04 |
+| grid track share M5, M6, M7 | <= 20%, 20%, 30% | 17.8%, 19.7%, 28.0% (24c09c8) | `scripts/grid_share.tcl` on the final DEF |
+| geometry above M7 | none | none (routing check with top layer M7) | sign-off `routing` |
+| DRC, LVS | kit decks unmodified | DRC and LVS pass (40dcac1); not rerun since | sign-off `drc`, `lvs` |
+| placed cells | about 85,000 | 106,390 placed, 77,832 synthesized (24c09c8) | flow report after the ECO stage |
+
+
+## Status
+
+Closed:
+
+- The full RTL at `NUM_BANKS` = 16 passes its twelve bench runs, with 100% of
+  lines and 99.4% of branches covered and the mutant bars met. RTL is frozen
+  at commit efe3f24; later RTL changes need a reason from a report, a review
+  or a failing test.
+- The outline is frozen at 56% utilization of the synthesized cells and the
+  SRAMs: core 365.472 x 183.600 um, die 367.632 x 185.760 um (68,291 um2),
+  from 14,914 um2 of cells (scan flops counted) and 22,472 um2 of SRAM.
+- The protocol models find no error (`make model`).
+- The flow routes the full block with no router violation, and the layout
+  passes placement, grid, routing, antenna, equivalence, RTL match, gate-level
+  simulation, crossings, structure, electrical, power and IR checks in the
+  runs above. The project's own checks pass: floorplan, grid track share,
+  SLVT share, scan shift through all 17 chains, and the four-state run.
+
+Open (each with its figure in [signoff/pending](signoff/pending)):
+
+- Setup misses by 1.0 ps on one I3-loop endpoint after the reset-bypass fix.
+  The reservation copies in the drain are clocked about 68 ps after the
+  ingress registers that they feed, and the ECO stage cannot size that away.
+- No whole sign-off run has covered the layout since the reset-bypass fix, so
+  DRC, LVS, IR drop and the record are from earlier layouts.
+- Two mutants survive (in `rcu_regs` and `rcu_complete`); both are believed
+  to change no output, but no proof was run.
+- The pipeline model never grants FIFO 1, and writes to a bank group can wait
+  without bound while the compute tile reserves that group in every cycle;
+  the interface leaves the drain schedule to the compute tile.
+- SRAM timing rests on the typical-only view of `fakeram_256x128`, so every
+  figure through an SRAM is an estimate.
+
+## Build
+
+The tools are the installed synthesis, layout, simulation and equivalence
+tools named in [tools/README.rst](tools/README.rst), the open tools of the
+machine (OpenROAD, KLayout, Verilator, rumur), and the sign-off command
+`signoff`, which judges the block. Only its verdict SIGNOFF PASS signs the
+block off.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: lock, design, bench and mutants through the sign-off command, then the flow at full size through detailed routing with its checks, the early sign-off and equivalence |
+| `make test` | lock, design, bench and mutants only |
+| `make bench` | the twelve bench runs in the simulator |
+| `make model` | the two protocol models (outside CI) |
+| `make tech` | the seven-layer technology derived from the installed kit |
+| `make synth floorplan place cts route final views` | the flow by stage, each with its saved database |
+| `make signoff` | every stage to GDS and the views, the project's checks, and the whole sign-off run |
+
+`build/` may be a link to a cache folder. Every result is rebuilt from the
+committed files, and a stage reruns when the content of its inputs changes.
+
+## Documents
+
+- [doc/plan.rst](doc/plan.rst): the plan, the specification with its
+  floorplan, clocking and derived sizes
+- [doc/interface.rst](doc/interface.rst): ports, registers and every rule
+  seen at them
+- [doc/integration.rst](doc/integration.rst): notes for chip integration
+- [doc/design_review.rst](doc/design_review.rst): the review table
+- [doc/models.rst](doc/models.rst): the protocol models
+- [runs/index.rst](runs/index.rst): the runs that decided something
+- [signoff/pending](signoff/pending): the open sign-off items
