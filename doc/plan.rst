@@ -404,7 +404,11 @@ until the drop analysis of the routed block gives the figure (runs record).
    * - total per rail
      - 21
 
-With the logic spread evenly a hand estimate gives 9 to 16 mV.
+With the logic spread evenly a hand estimate gives 9 to 16 mV. The routed
+block measured otherwise: at 164 mW the first grid dropped 27.7 mV, with
+about two thirds in the M6 and M7 mesh and one third in M5, the vias and the
+rails. The strengthened grid (section Power grid) measured 17.9 mV on VDD
+and 19.1 mV on VSS (runs record r04).
 
 Floorplan
 ---------
@@ -503,11 +507,12 @@ pseudo-channel per cycle at 1.4 GHz matches a 5.6 Gb/s pin rate.
   edges (about 17 ns) needed to clear both halves of the handshake. For
   ``presetn`` it is 4 ``pclk`` cycles. What each reset clears is specified in
   the *Ulundi-RCU interface*, section Resets.
-* The SRAM clock pins are placed 30 to 40 ps early against the bank input
-  registers. The SRAM hold time is 50 ps at every corner against about
-  29 ps of clock to output at FF, so the early clock covers the 29 ps
-  shortfall with the 8 ps uncertainty and avoids buffer chains on 2,200
-  inputs.
+* Each SRAM clock pin gets a buffer of its own at its channel mouth,
+  tapped early from the register tree. The SRAM hold time is 50 ps at every
+  corner against about 22 ps of clock to output at FF, so with the 8 ps
+  uncertainty the lead must be about 36 ps. A lead of 35 ps left the inputs
+  10 ps short in the first layouts, so the tree aims at 45 ps at FF (44 to
+  55 ps measured, 66 to 87 ps at SS), and hold repair covers the rest.
 * Port registers sit near the pins and are clocked near the mean arrival of
   the tree.
 
@@ -534,8 +539,15 @@ Power grid
 * Rails on M1 and M2 as the cells need them. Straps on M5 (vertical), M6
   (horizontal) and M7 (vertical), within the track shares above.
 * The SRAM supply pins are M4 stripes, reached by M5 straps over each macro.
-* M6 straps are kept sparse over the end pairs to leave tracks for pin
+* Straps: M5 in VDD and VSS pairs of 0.504 um every 5.4 um, M6 of 0.544 um
+  every 7.168 um (50 um over 7), and M7 as pairs of 0.544 um wires every
+  9.984 um. The shares are 17.8%, 19.7% and 28.0%. Over each end pair about
+  1,050 of the 1,312 M6 tracks stay free, against the 500 needed for pin
   escape.
+* The first grid (single M6 and M7 straps every 9.984 um, M5 pairs of
+  0.12 um) dropped 3.95% at 164 mW, 95 mW of it in the SRAM row. Two thirds
+  of that drop lay in the M6 and M7 mesh near the feed points, so the straps
+  were doubled there first.
 * The chip feeds each rail at M7 points on a 50 um array, with VDD and VSS
   offset by half a pitch. M7 straps run through the feed points, and the
   drop analysis takes the points as its sources, not whole straps.
