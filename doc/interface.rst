@@ -695,8 +695,9 @@ Requests that meet
      - The drain goes first. Its bank group is reserved for that arbitration
        cycle and the write waits. A write has no upper bound on its wait
        while the compute tile requests rows of the same bank group in every
-       cycle, so the compute tile must leave gaps in such a run. With runs of
-       at most R cycles, a port waits at most 8R + 7 cycles.
+       cycle, so the compute tile must leave gaps in such a run. The pipeline
+       model bounds the wait at P·R + P − 1 cycles for P ports and runs of at
+       most R cycles, checked at 2 ports only.
    * - two slots complete in one cycle
      - Both are released, one per cycle, in ascending slot order.
    * - a descriptor for a slot that is not FREE
