@@ -1,6 +1,12 @@
 Runs
 ====
 
+RTL freeze is at commit efe3f24. The outline is frozen at 56% utilization of
+the synthesized cells (14,914 um2 with scan flops) and the SRAMs
+(22,472 um2): core 365.472 x 183.600 um, die 367.632 x 185.760 um
+(68,291 um2). After the freeze an RTL change needs a reason from a report, a
+review or a failing test, written in its commit.
+
 Each row is a run that decided something. Timing is at SS with 5% OCV and
 the constraints' uncertainty. Figures rest on the typical-only SRAM model
 where a path meets an SRAM, so those are estimates.
