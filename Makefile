@@ -17,7 +17,7 @@ include tools/tools.mk
 # SIGN-OFF
 .PHONY: help lock test signoff early
 help:
-	@echo "make test      lock, design, bench and mutants through the sign-off command"
+	@echo "make test      lock, design, bench, mutants and coverage through the sign-off command"
 	@echo "make ci        test, then the flow through detailed routing and its checks"
 	@echo "make signoff   every stage from a clean checkout to GDS, then the whole sign-off"
 	@echo "make model     the protocol models (outside CI)"
@@ -26,7 +26,7 @@ lock:
 	signoff lock
 
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/test
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/rcu/detail_place/rcu.def --out $(BUILD)/signoff/early

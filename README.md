@@ -78,8 +78,8 @@ block off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants through the sign-off command, then the flow at full size through detailed routing with its checks, the early sign-off and equivalence |
-| `make test` | lock, design, bench and mutants only |
+| `make ci` | the test command: lock, design, bench, mutants and coverage through the sign-off command, then the flow at full size through detailed routing with its checks, the early sign-off and equivalence |
+| `make test` | lock, design, bench, mutants and coverage only |
 | `make bench` | the twelve bench runs in the simulator |
 | `make model` | the two protocol models (outside CI) |
 | `make tech` | the seven-layer technology derived from the installed kit |
