@@ -21,13 +21,3 @@ source [file join [file dirname [info script]] rcu_common.sdc]
 # because the release is synchronized again at every destination.
 set_max_delay 700 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
-
-# RESET TO HANDSHAKE OUTPUTS
-# The handshake outputs are gated by the synchronized resets, whose assertion
-# is asynchronous, so each reset pin has a combinational path through its
-# synchronizer's clear to these outputs. The bound above would leave them
-# less than the output budget, so they get their own: the outputs fall within
-# 1 ns of rst_n falling and within one pclk period of presetn falling.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] \
-    -to [get_ports {in_credit[*] desc_ready release_valid drain_row_valid drain_row_error}]
-set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn] -to [get_ports {apb_pready apb_pslverr}]
