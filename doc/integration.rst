@@ -112,13 +112,11 @@ core and one at each edge for the handshake outputs there (``in_credit`` and
 every handshake output stays low for at least two cycles after the core
 reset releases.
 
-The handshake outputs fall asynchronously with their reset, and the block's
-constraints bound these paths:
-
-* ``in_credit``, ``desc_ready``, ``release_valid``, ``drain_row_valid`` and
-  ``drain_row_error`` fall within 1 ns of ``rst_n`` falling
-* ``apb_pready`` and ``apb_pslverr`` fall within one ``pclk`` period (5 ns)
-  of ``presetn`` falling
+The handshake outputs fall asynchronously with their reset, through the
+clear of a small reset synchronizer at each edge of the block (a flop, a gate
+and the output wire). The timer does not time clear-to-output arcs, so the
+block's constraints do not bound this delay; a neighbour must take the reset
+as its own reset and not rely on the outputs falling before its next edge.
 
 A neighbour can therefore still sample one of them high at the first edge
 after its reset falls.

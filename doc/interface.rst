@@ -625,8 +625,9 @@ Core reset (``rst_n``):
   ``desc_ready``, ``release_valid``, ``drain_row_valid`` and
   ``drain_row_error`` are low, and beats, descriptors and drain requests
   are ignored without a flag. From c3 on every core port works. These
-  outputs fall within 1 ns of the fall of ``rst_n``, without waiting for a
-  clock edge.
+  outputs fall through the reset synchronizers' asynchronous clear, without
+  waiting for a clock edge. The delay of that path is not bounded by the
+  block's constraints.
   ``drain_row_data`` and ``release_slot`` are undefined while their valid
   is low.
 * No row, release or credit owed from before the reset appears after it.
@@ -645,8 +646,8 @@ Core reset (``rst_n``):
 APB reset (``presetn``):
 
 * While ``presetn`` is low ``apb_pready`` and ``apb_pslverr`` are low, and an
-  access in flight is abandoned. Both outputs fall within one ``pclk``
-  period (5 ns) of the fall of ``presetn``.
+  access in flight is abandoned. Both outputs fall through the APB reset
+  synchronizer's asynchronous clear, without waiting for a clock edge.
 * An abandoned write is either performed in the core with its own address
   and data or not performed at all.
 * The bridge starts no new core access until its request and acknowledge
