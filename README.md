@@ -14,25 +14,25 @@ stack cut to M1 to M7, at 1.4 GHz.
 
 ## Targets and results
 
-Figures come from the runs recorded in [runs/index.rst](runs/index.rst): the
-whole sign-off run on the layout of commit 40dcac1 (r03), the second whole run
-on the strengthened grid of commit 176f77c (r04, stopped in DRC), and the
-timing and logic run on the layout of commit 24c09c8 after the reset-bypass
-fix (r04). The block is **not signed off**: no run has given SIGNOFF PASS.
+Figures come from the runs recorded in [runs/index.rst](runs/index.rst). The
+final layout is that of commit 1d53836, judged by the whole sign-off run r05
+with the constraints of commit 0d1ff73; DRC, LVS and IR figures of earlier
+layouts are marked with their commit. The block is **not signed off**: no run
+has given SIGNOFF PASS.
 
 | target (the specification's) | limit | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | setup slack >= 0 | -1.0 ps on one endpoint at SS, func (24c09c8); met in both modes at every corner on 40dcac1 (+10.4 ps) | sign-off runs r03, r04 |
-| hold at SS and FF | slack >= 0 | met at every corner (24c09c8); -2.1 ps at FF on 176f77c | sign-off runs r04 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | setup slack >= 0 | met in both modes at SS, TT and FF (1d53836) | sign-off run r05 |
+| hold at SS and FF | slack >= 0 | met in both modes at SS, TT and FF (1d53836) | sign-off run r05 |
 | intake | >= 5.0 beats per cycle | 5.106 | bench `+test=workload` |
 | drain rate | >= 5.0 beats per cycle | 5.061 | bench `+test=workload` |
 | drain latency | <= 9 cycles | 8 | every bench run that drains |
-| SLVT share | <= 32% of cells | 15.1% (24c09c8) | `scripts/slvt_share.tcl` on the final DEF |
+| SLVT share | <= 32% of cells | 15.1% (1d53836) | `scripts/slvt_share.tcl` on the final DEF |
 | static IR drop per rail, 2.0 mW per SRAM | <= 3% | VDD 2.56%, VSS 2.72% (176f77c); 3.95% on the first grid | sign-off runs r03, r04 |
-| grid track share M5, M6, M7 | <= 20%, 20%, 30% | 17.8%, 19.7%, 28.0% (24c09c8) | `scripts/grid_share.tcl` on the final DEF |
+| grid track share M5, M6, M7 | <= 20%, 20%, 30% | 17.8%, 19.7%, 28.0% (1d53836) | `scripts/grid_share.tcl` on the final DEF |
 | geometry above M7 | none | none (routing check with top layer M7) | sign-off `routing` |
 | DRC, LVS | kit decks unmodified | DRC and LVS pass (40dcac1); not rerun since | sign-off `drc`, `lvs` |
-| placed cells | about 85,000 | 106,390 placed, 77,832 synthesized (24c09c8) | flow report after the ECO stage |
+| placed cells | about 85,000 | 106,484 placed, 77,832 synthesized (1d53836) | flow report after the ECO stage |
 
 
 ## Status
@@ -55,11 +55,10 @@ Closed:
 
 Open (each with its figure in [signoff/pending](signoff/pending)):
 
-- Setup misses by 1.0 ps on one I3-loop endpoint after the reset-bypass fix.
-  The reservation copies in the drain are clocked about 68 ps after the
-  ingress registers that they feed, and the ECO stage cannot size that away.
-- No whole sign-off run has covered the layout since the reset-bypass fix, so
-  DRC, LVS, IR drop and the record are from earlier layouts.
+- The flow's own extraction reads setup 6.2 ps short on the final layout,
+  about 5 ps worse than sign-off's, which meets it. The reservation copies in
+  the drain are clocked about 68 ps after the ingress registers that they
+  feed, which leaves the I3 loop with little margin.
 - Two mutants survive (in `rcu_regs` and `rcu_complete`); both are believed
   to change no output, but no proof was run.
 - The pipeline model never grants FIFO 1, and writes to a bank group can wait
