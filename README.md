@@ -64,6 +64,11 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
 - The pipeline model never grants FIFO 1, and writes to a bank group can wait
   without bound while the compute tile reserves that group in every cycle;
   the interface leaves the drain schedule to the compute tile.
+- The block places about 106,500 cells against the planned 85,000: about
+  6,200 hold buffers (half of them on input paths, whose minimum delay counts
+  from the early clock) and the repair and port buffers come on top of the
+  77,832 synthesized cells. The size check (at most 1.5 times the locked
+  170,000 ceiling) passes.
 - SRAM timing rests on the typical-only view of `fakeram_256x128`, so every
   figure through an SRAM is an estimate.
 
