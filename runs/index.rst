@@ -24,7 +24,7 @@ where a path meets an SRAM, so those are estimates.
      - router DRC
      - placed cells
      - utilization
-   * - :doc:`r01_trial_placement`
+   * - *Trial placement at full size*
      - f52fc70
      - clock tree
      - -2014 (placement), -342 (tree)
@@ -34,7 +34,7 @@ where a path meets an SRAM, so those are estimates.
      - not routed
      - 84,984
      - 57.3%
-   * - :doc:`r02_i3_loop`
+   * - *I3 loop and reset outputs after the RTL restructure*
      - 2ab6829
      - placement
      - +16.2
@@ -44,7 +44,7 @@ where a path meets an SRAM, so those are estimates.
      - not routed
      - 91,428
      - not recorded
-   * - :doc:`r03_first_signoff`
+   * - *First routed layout and first whole sign-off run*
      - 40dcac1
      - sign-off (whole)
      - +10.4
@@ -54,7 +54,7 @@ where a path meets an SRAM, so those are estimates.
      - 0
      - 99,069
      - 59.2%
-   * - :doc:`r04_grid_and_reset_bypass` (second run)
+   * - *Strengthened grid and the reset bypass* (second run)
      - 176f77c
      - sign-off (stopped in DRC)
      - met
@@ -64,7 +64,7 @@ where a path meets an SRAM, so those are estimates.
      - 0
      - 105,312
      - 60.1%
-   * - :doc:`r04_grid_and_reset_bypass` (partial run)
+   * - *Strengthened grid and the reset bypass* (partial run)
      - 24c09c8
      - sign-off (timing and logic only)
      - -1.0
@@ -73,4 +73,14 @@ where a path meets an SRAM, so those are estimates.
      - not recorded
      - 0
      - 106,390
+     - 60.2%
+   * - *Final layout: whole sign-off run*
+     - 1d53836
+     - sign-off (whole)
+     - met
+     - 0
+     - met
+     - not recorded
+     - 0
+     - 106,484
      - 60.2%

@@ -2,7 +2,7 @@ I3 loop and reset outputs after the RTL restructure
 ===================================================
 
 The trial placement missed setup at SS by 262 ps on the I3 loop and by about
-340 ps on the reset-gated handshake outputs (:doc:`r01_trial_placement`). Both
+340 ps on the reset-gated handshake outputs (*Trial placement at full size*). Both
 were fixed in the RTL of commit 2ab6829 and judged at placement with the same
 flow and constraints, against the RTL before the change run through that flow
 in the same session.

@@ -2,7 +2,7 @@ Strengthened grid and the reset bypass
 ======================================
 
 Two runs of the sign-off command followed the first one
-(:doc:`r03_first_signoff`).
+(*First routed layout and first whole sign-off run*).
 
 Second whole run, on the strengthened grid
 ------------------------------------------

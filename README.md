@@ -28,7 +28,7 @@ has given SIGNOFF PASS.
 | drain rate | >= 5.0 beats per cycle | 5.061 | bench `+test=workload` |
 | drain latency | <= 9 cycles | 8 | every bench run that drains |
 | SLVT share | <= 32% of cells | 15.1% (1d53836) | `scripts/slvt_share.tcl` on the final DEF |
-| static IR drop per rail, 2.0 mW per SRAM | <= 3% | VDD 2.56%, VSS 2.72% (176f77c); 3.95% on the first grid | sign-off runs r03, r04 |
+| static IR drop per rail, 2.0 mW per SRAM | <= 3% | VDD 2.58%, VSS 2.71% (1d53836); 3.95% on the first grid | sign-off runs r03, r05 |
 | grid track share M5, M6, M7 | <= 20%, 20%, 30% | 17.8%, 19.7%, 28.0% (1d53836) | `scripts/grid_share.tcl` on the final DEF |
 | geometry above M7 | none | none (routing check with top layer M7) | sign-off `routing` |
 | DRC, LVS | kit decks unmodified | DRC and LVS pass (40dcac1); not rerun since | sign-off `drc`, `lvs` |
