@@ -16,8 +16,8 @@ stack cut to M1 to M7, at 1.4 GHz.
 
 Figures come from the runs recorded in [runs/index.rst](runs/index.rst). The
 final layout is that of commit 1d53836, judged by the whole sign-off run r05
-with the constraints of commit 0d1ff73; DRC, LVS and IR figures of earlier
-layouts are marked with their commit. The block is **not signed off**: no run
+with the constraints of commit 0d1ff73; figures of earlier layouts are marked
+with their commit. The block is **not signed off**: no run
 has given SIGNOFF PASS.
 
 | target (the specification's) | limit | measured | source |
@@ -31,7 +31,7 @@ has given SIGNOFF PASS.
 | static IR drop per rail, 2.0 mW per SRAM | <= 3% | VDD 2.58%, VSS 2.71% (1d53836); 3.95% on the first grid | sign-off runs r03, r05 |
 | grid track share M5, M6, M7 | <= 20%, 20%, 30% | 17.8%, 19.7%, 28.0% (1d53836) | `scripts/grid_share.tcl` on the final DEF |
 | geometry above M7 | none | none (routing check with top layer M7) | sign-off `routing` |
-| DRC, LVS | kit decks unmodified | DRC and LVS pass (40dcac1); not rerun since | sign-off `drc`, `lvs` |
+| DRC, LVS | kit decks unmodified | DRC and LVS pass (1d53836) | sign-off run r05, `drc` and `lvs` |
 | placed cells | about 85,000 | 106,484 placed, 77,832 synthesized (1d53836) | flow report after the ECO stage |
 
 
@@ -53,7 +53,13 @@ Closed:
   runs above. The project's own checks pass: floorplan, grid track share,
   SLVT share, scan shift through all 17 chains, and the four-state run.
 
-Open (each with its figure in [signoff/pending](signoff/pending)):
+Open (items that the sign-off command judges stand with their figure in
+[signoff/pending](signoff/pending)):
+
+- The whole run r05 on the final layout had passed 23 checks, DRC, LVS, IR,
+  slack and mutants among them, with no failure, when this README was
+  written; its timing audits (clocks, sdc, constrained, exceptions), goals
+  and record had not reported yet. The run record says how it ended.
 
 - The flow's own extraction reads setup 6.2 ps short on the final layout,
   about 5 ps worse than sign-off's, which meets it. The reservation copies in
@@ -67,8 +73,7 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
 - The block places about 106,500 cells against the planned 85,000: about
   6,200 hold buffers (half of them on input paths, whose minimum delay counts
   from the early clock) and the repair and port buffers come on top of the
-  77,832 synthesized cells. The size check (at most 1.5 times the locked
-  170,000 ceiling) passes.
+  77,832 synthesized cells. The size check passes.
 - SRAM timing rests on the typical-only view of `fakeram_256x128`, so every
   figure through an SRAM is an estimate.
 
