@@ -31,7 +31,7 @@ test:
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/rcu/detail_place/rcu.def --out $(BUILD)/signoff/early
 
-signoff: route final views checks scan-check
+signoff: route final views checks scan-check bench-four-state bench-four-state-case
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/rcu
 
 # CONTINUOUS INTEGRATION
