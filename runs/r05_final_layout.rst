@@ -5,10 +5,11 @@ The flow of commit 1d53836 (RTL frozen at efe3f24, ECO setup margin 20 ps,
 hold margin 8 ps) gave the final layout. The sign-off command ran whole on it
 with the constraints of commit 0d1ff73, which dropped two reset-to-output
 bounds that matched no path (the layout was built with them, and they
-constrained nothing). The run used eight jobs. The excerpt below was taken while the timing audits
-of the clocks, sdc, constrained and exceptions checks, the goals and the
-record were still running, 45 minutes into the run; their verdicts follow in
-this record when the run ends.
+constrained nothing). The run used eight jobs. The excerpt below is all that reported: the timing
+audits of the clocks, sdc, constrained and exceptions checks, the goals and
+the record had not ended after 95 minutes, and the run was not completed.
+The early run on this layout's constraints passed sdc, constrained and
+exceptions with ideal clocks.
 
 ::
 

@@ -56,10 +56,14 @@ Closed:
 Open (items that the sign-off command judges stand with their figure in
 [signoff/pending](signoff/pending)):
 
-- The whole run r05 on the final layout had passed 23 checks, DRC, LVS, IR,
-  slack and mutants among them, with no failure, when this README was
-  written; its timing audits (clocks, sdc, constrained, exceptions), goals
-  and record had not reported yet. The run record says how it ended.
+- The whole run r05 on the final layout passed 23 checks, DRC, LVS, IR,
+  slack and mutants among them, with no failure, but its timing audits
+  (clocks, sdc, constrained, exceptions), goals and record had not reported
+  after 95 minutes and the run was not completed. On this layout sdc,
+  constrained and exceptions passed only in the early run (ideal clocks), and
+  clocks passed on the first layout (r03). `runs/signoff.csv`, which the
+  record check reads, is not written yet, so the next whole run needs
+  `--record`.
 
 - The flow's own extraction reads setup 6.2 ps short on the final layout,
   about 5 ps worse than sign-off's, which meets it. The reservation copies in
