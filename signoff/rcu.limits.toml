@@ -83,3 +83,9 @@ min = 5.0
 [[goal]]
 figure = "bench_max_drain_latency_cycles"
 max = 9
+
+# OUTLINE
+# Frozen with the RTL at 56% utilization: die 367.632 x 185.760 um.
+[[goal]]
+figure = "die_area_um2"
+max = 68300
