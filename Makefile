@@ -5,6 +5,8 @@ export TMPDIR ?= /tmp
 
 BUILD := build
 SIGNOFF_CONFIG := signoff/rcu.toml
+SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 -include mk/tech.mk
@@ -32,7 +34,7 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/rcu/detail_place/rcu.def --out $(BUILD)/signoff/early
 
 signoff: route final views checks scan-check bench-four-state bench-four-state-case
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/rcu
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcu
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one run shows every miss.

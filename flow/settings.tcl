@@ -76,8 +76,12 @@ set place_pad 1
 # CLOCK TREE
 # Times are in ps, the unit of the cell libraries.
 set cts_wire_layer M5
-set cts_root_buffer BUFx24_ASAP7_75t_L
-set cts_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The tree is built of SLVT buffers. The 5% derates act on the whole
+# insertion delay below the point where launch and capture branches part, so
+# a shorter tree leaves the I3 loop and the port hold windows more room. LVT
+# buffers gave 400 to 427 ps at placement and SLVT ones 287 to 320 ps.
+set cts_root_buffer BUFx24_ASAP7_75t_SL
+set cts_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_cluster_size 24
 set cts_cluster_diameter 40
 set cts_max_skew 30

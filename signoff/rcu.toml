@@ -1,6 +1,8 @@
 include = "signoff/rcu.limits.toml"
 design = "design.json"
-patience = 3
+# The timing audits search from each of the 2,333 ports in turn, before and
+# after the path exceptions, and take about 100 minutes a mode.
+patience = 4
 
 [vars]
 synth = "build/rcu/synth/rcu.v"
