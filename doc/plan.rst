@@ -325,11 +325,35 @@ a 16-bit bank vector, an 8-bit address, the slot and a valid, about 158 bits.
 
 The logic adds about 39,000 cells, mostly the crossbar muxes (about 11,000),
 the FIFO and replay selects (about 13,000), the drain permutation and group
-select (about 6,000) and the table read ports (about 4,000). With buffers
-from timing, hold and placement repair we expect 78,000 to 85,000 placed
-cells. That is under the sign-off limit of about 110,000 synthesized cells in
-one level, so the block stays flat and has no hardened partitions. The first
-synthesis gives the real count (runs record).
+select (about 6,000) and the table read ports (about 4,000). Synthesis gives
+77,777 cells with the flops. That is under the sign-off limit of about
+110,000 synthesized cells in one level, so the block stays flat and has no
+hardened partitions.
+
+The first estimate of 78,000 to 85,000 placed cells left out the port and
+hold buffers. The layout places about 103,600 cells, taps and fill not
+counted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+   * - synthesized logic and flops, after resizing and remapping
+     - 74,988
+   * - setup and design repair buffers
+     - 20,327
+   * - port buffers
+     - 2,252
+   * - clock tree buffers and SRAM clock taps
+     - 2,665
+   * - hold buffers
+     - 3,362
+   * - total
+     - 103,594
+
+The planned size is therefore about 104,000 placed cells. The sign-off size
+check counts synthesized cells and passes.
 
 Outline
 ~~~~~~~
@@ -516,6 +540,48 @@ pseudo-channel per cycle at 1.4 GHz matches a 5.6 Gb/s pin rate.
 * Port registers sit near the pins and are clocked near the mean arrival of
   the tree.
 
+Clock tree and hold
+~~~~~~~~~~~~~~~~~~~
+
+The tree is built of SLVT buffers (a BUFx24 root, BUFx12f and BUFx16f
+below) on clusters of at most 24 sinks within 40 um, with its wires priced
+on M5. Its insertion delay is 287 to 320 ps at SS after placement, against
+400 to 427 ps for the same tree of LVT buffers. For most register pairs the
+launch and capture branches part at the first or second level, and the 5%
+derates act on everything below, so every 100 ps of insertion costs a
+register-to-register path about 10 ps. With the LVT tree the I3 loop was
+6 ps short in the flow's extraction.
+
+Hold buffers are needed on the input ports because of the port budgets. An
+input's minimum delay is 0 from the mean clock arrival at the registers, and
+at FF the timer takes that arrival early (0.95) and the capturing register's
+clock late (1.05). The input path must itself cover:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ps at FF
+   * - derate spread over a 205 ps mean arrival
+     - about 20
+   * - capturing register above the mean arrival
+     - -7 to 19 (median 2)
+   * - hold uncertainty
+     - 8
+   * - flop hold time
+     - 1 to 6
+   * - total
+     - 22 to 53
+
+A port buffer and its wire give 15 to 20 ps at FF, so most of the 1,252
+inputs on ``clk`` get one or two hold buffers, 1,899 of the 3,362 in the
+layout. Clocking the input registers early would only move the same delay
+to the next stage, since ``i0_data`` is copied to ``i1_data`` with no logic
+between them. The other 1,463 hold buffers sit on short internal paths (FIFO and
+replay entries into the write-out register), where the same derates act on
+the tree below the branch point. The shorter SLVT tree took the hold buffers
+from 3,704 to 3,362.
+
 Test
 ----
 
@@ -556,9 +622,10 @@ Power grid
 Threshold voltages
 ------------------
 
-LVT is the base flavour for flops, the clock tree and most logic. SLVT goes
-only where a path needs it and at most on 32% of cells, counted by a project
-script. The I3 loop needs about 6,000 SLVT cells. RVT may be used for hold
+LVT is the base flavour for flops and most logic. SLVT goes only where a
+path needs it and at most on 32% of cells, counted by a project script. The
+I3 loop needs about 6,000 SLVT cells, and the clock tree is SLVT for its
+shorter insertion delay. The layout has 18.1% SLVT cells. RVT may be used for hold
 buffers and leakage recovery.
 
 Technology set-up

@@ -84,3 +84,23 @@ where a path meets an SRAM, so those are estimates.
      - 0
      - 106,484
      - 60.2%
+   * - *SLVT clock tree*: rebuild with the LVT tree
+     - 5128860
+     - final (flow)
+     - +0.3
+     - 0
+     - +8.0 (FF)
+     - 56 edges
+     - 0
+     - 105,466
+     - 60.1%
+   * - *SLVT clock tree*
+     - 6cc7bbe
+     - final (flow)
+     - +4.7
+     - 0
+     - +7.6 (FF)
+     - 54 edges
+     - 0
+     - 103,578
+     - 59.8%
