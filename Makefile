@@ -13,6 +13,7 @@ include tools/tools.mk
 -include mk/flow.mk
 -include mk/checks.mk
 -include mk/scan.mk
+-include mk/handoff.mk
 
 # SIGN-OFF
 .PHONY: help lock test signoff early
