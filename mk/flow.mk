@@ -97,23 +97,23 @@ $(FLOW_RUN)/final/$(FLOW_TOP).png: $(final_STAMP)
 	    || { tail -20 $(FLOW_RUN)/final/picture.log; exit 1; }
 
 # HAND-OFF VIEWS
-# Each corner's timing model and parasitics come from a session of its own,
-# and the shift constraints from one more at the slow corner.
+# A session for each corner's timing model and parasitics, and one for each
+# mode's constraints.
 VIEW_CORNERS := SS TT FF
-VIEW_SESSIONS := $(VIEW_CORNERS:%=func/%) shift/SS
+VIEW_MODES := func shift
 VIEW_SOURCES := $(FLOW_RUN)/grid/reports/power_sources
-views_HASH := $(call content_hash,flow/views.tcl scripts/supply_pins.tcl $(FLOW_COMMON),$(final_HASH) $(VIEW_SESSIONS))
+views_HASH := $(call content_hash,flow/views.tcl scripts/supply_pins.tcl $(FLOW_COMMON),$(final_HASH) $(VIEW_CORNERS) $(VIEW_MODES))
 views_STAMP := $(FLOW_RUN)/views/stamp.$(views_HASH)
 $(views_STAMP): | $(final_STAMP)
 	rm -rf $(FLOW_RUN)/views
 	mkdir -p $(FLOW_RUN)/views
-	for session in $(VIEW_SESSIONS); do \
-	    mode=$${session%/*}; corner=$${session#*/}; \
-	    $(FLOW_ENV) FLOW_IN=$(abspath $(final_DB)) FLOW_CORNER=$$corner FLOW_MODE=$$mode \
-	        FLOW_SDC=$(abspath constraints/rcu_$$mode.sdc) FLOW_VIEWS=$(abspath $(FLOW_RUN)/views) \
-	        FLOW_SOURCES=$(abspath $(VIEW_SOURCES)) FLOW_REPORTS=$(abspath $(FLOW_RUN)/views/reports) \
-	        timeout $(STAGE_TIMEOUT) $(LAYOUT_RUN) flow/views.tcl > $(FLOW_RUN)/views/views_$${mode}_$$corner.log 2>&1 \
-	        || { tail -20 $(FLOW_RUN)/views/views_$${mode}_$$corner.log; exit 1; }; \
+	for session in $(VIEW_CORNERS) $(VIEW_MODES); do \
+	    case $$session in func|shift) sdc=rcu_$$session.sdc;; *) sdc=rcu_func.sdc;; esac; \
+	    $(FLOW_ENV) FLOW_IN=$(abspath $(final_DB)) FLOW_SESSION=$$session FLOW_SDC=$(abspath constraints)/$$sdc \
+	        FLOW_VIEWS=$(abspath $(FLOW_RUN)/views) FLOW_SOURCES=$(abspath $(VIEW_SOURCES)) \
+	        FLOW_REPORTS=$(abspath $(FLOW_RUN)/views/reports) \
+	        timeout $(STAGE_TIMEOUT) $(LAYOUT_RUN) flow/views.tcl > $(FLOW_RUN)/views/views_$$session.log 2>&1 \
+	        || { tail -20 $(FLOW_RUN)/views/views_$$session.log; exit 1; }; \
 	done
 	ls $(FLOW_RUN)/views
 	touch $@
