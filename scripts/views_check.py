@@ -210,7 +210,7 @@ def main():
         print("mode   corner  setup_ps  hold_ps   (netlist, SPEF and hand-off SDC)")
         for (mode, corner), (setup, hold) in slacks.items():
             print(f"{mode:6s} {corner:6s} {setup:9.1f} {hold:8.1f}")
-        print("corner  arcs  setup_ps  hold_ps   (Liberty model, ports at zero delay)")
+        print("corner  arcs  setup_ps  hold_ps   (Liberty model, ports at zero delay from the clock pins)")
         for corner, (arcs, setup, hold) in models.items():
             print(f"{corner:6s} {arcs:5d} {setup:9.1f} {hold:8.1f}")
         print()

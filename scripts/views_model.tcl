@@ -40,7 +40,9 @@ puts "VIEWS LEF obstructions [join [lsort -unique $obstructions] ,]"
 
 # TIMING MODELS
 # A shell instantiates the block by its model, with every port on a port of
-# the shell, and is timed against the block's clocks at each corner.
+# the shell, and is timed against the block's clocks at each corner. The
+# clocks are propagated, since only then does the model's clock tree delay
+# enter the launch of its output arcs.
 set corners {SS TT FF}
 define_corners {*}$corners
 foreach corner $corners {
@@ -81,6 +83,7 @@ puts "VIEWS MODEL pins [llength $lib_pins] lef_pins [llength $lef_pins] missing 
 create_clock -name clk -period 714 [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_groups -asynchronous -group clk -group pclk
+set_propagated_clock [all_clocks]
 set pclk_ports {}
 set clk_ports {}
 foreach port [concat [all_inputs] [all_outputs]] {
