@@ -1,8 +1,9 @@
 # GRID AND DROP REPORTS
 HANDOFF_REPORTS := $(FLOW_RUN)/reports
 IR_SRAM_MW ?= 2.0
-# Per-instance power from the last whole sign-off run when there is one, else
-# the logic power spread by cell area.
+# Per-instance power from the power check of the last sign-off run when there
+# is one, else the logic power spread by cell area, which reads low because
+# the SRAMs then draw only their fixed share.
 IR_POWER ?= $(wildcard $(BUILD)/signoff/rcu/power/instances.tsv)
 IR_LOGIC_MW ?= 72
 
