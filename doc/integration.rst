@@ -1,11 +1,12 @@
 Ulundi-RCU integration notes
 ============================
 
-The RCU is a hard block of about 355 x 178 um for the trial outline, fixed at
-RTL freeze, built on the ASAP7 kit with a seven-layer stack (M1 to M7). The
-die carries 24 instances, four per HBM3 stack. Each one sits between eight
-pseudo-channel ports of its memory controllers on the west and a compute tile
-on the east, with its APB port, clocks, resets and test pins on the north.
+The RCU is handed over as one flat hard block on the ASAP7 kit with the
+seven-layer stack (M1 to M7). The die is 367.632 x 185.760 um and the core
+365.472 x 183.600 um, fixed at RTL freeze. The die carries 24 instances, four
+per HBM3 stack. Each one sits between eight pseudo-channel ports of its
+memory controllers on the west and a compute tile on the east, with its APB
+port, clocks, resets and test pins on the north.
 
 The behaviour at every port is specified in the *Ulundi-RCU interface*. These
 notes collect what the chip needs to place, feed, time and connect the block.
@@ -66,60 +67,55 @@ Pins and sides
      - north
      - M5
      - 36
+   * - supply
+     - ``VDD``, ``VSS``
+     - top
+     - M7
+     - 60 feed points
 
-The west edge has about 3,700 M4 tracks for its 1,234 pins, so the pins are
-spread over the whole edge at about three tracks each, and the east edge's
-1,043 pins likewise. The chip's wiring to the ingress and drain buses should
-arrive spread over the edge in the same bit order as the pins in the LEF.
-The block uses every layer up to M7 for its own signals and grid, so the
-chip must not route over it.
+Pins are spread evenly over each edge, 2 um clear of the corners, in the
+order of the cells that they serve. The west edge offers about 3,780 M4
+tracks for its 1,234 pins and the east edge the same for 1,043, so a pin
+stands about every 3.1 tracks on the west and every 3.6 on the east. The
+chip's wiring to the ingress and drain buses should arrive in the pin order
+of the LEF. The block uses every layer up to M7 for its signals and grid, and
+the stack has nothing above M7, so no chip wiring crosses the block.
 
-Clocks
-------
+Clocks and resets
+-----------------
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - frequency
-     - relation
+     - period
+     - domain
    * - ``clk``
-     - 1.4 GHz (714 ps)
+     - 714 ps (1.4 GHz)
      - core, every port but APB
    * - ``pclk``
-     - 200 MHz (5.0 ns)
+     - 5.0 ns (200 MHz)
      - APB, asynchronous to ``clk``
 
 Setup uncertainty is 20 ps and hold uncertainty 8 ps in the block's
 constraints. The only crossings between the two clocks are inside the APB
-bridge, so the chip needs no timing relation between them.
+bridge, so the chip needs no timing relation between them. Each clock drives
+a propagated tree inside the block, and the Liberty models carry its
+insertion delay at each corner.
 
-Resets
-------
+``rst_n`` (core) and ``presetn`` (APB) are active low, asserted
+asynchronously and released through synchronizers inside the block, so the
+chip may release them at any time. Each must be held low for at least
+20 ns, alone or together, in any order. For ``rst_n`` that is 28 ``clk`` and
+4 ``pclk`` cycles, which the APB handshake needs to clear on both sides. The
+*Ulundi-RCU interface*, section Resets, gives what each reset clears.
 
-``rst_n`` (core) and ``presetn`` (APB) are active low and asserted
-asynchronously. Each is released through a synchronizer inside the block, so
-the chip may release them at any time. Each must be held low for at least
-20 ns, alone or together, in any order. ``rst_n`` alone clears the core and
-leaves the APB state machine running, and ``presetn`` alone clears the APB
-state machine and keeps every core register. The *Ulundi-RCU interface*,
-section Resets, gives the full effect of each.
-
-Inside the block ``rst_n`` feeds three ``clk`` synchronizers: one for the
-core and one at each edge for the handshake outputs there (``in_credit`` and
-``desc_ready`` on the west, ``release_valid``, ``drain_row_valid`` and
-``drain_row_error`` on the east). They can release one cycle apart, and
-every handshake output stays low for at least two cycles after the core
-reset releases.
-
-The handshake outputs fall asynchronously with their reset, through the
-clear of a small reset synchronizer at each edge of the block (a flop, a gate
-and the output wire). The timer does not time clear-to-output arcs, so the
-block's constraints do not bound this delay; a neighbour must take the reset
-as its own reset and not rely on the outputs falling before its next edge.
-
-A neighbour can therefore still sample one of them high at the first edge
-after its reset falls.
+The handshake outputs (``in_credit``, ``desc_ready``, ``release_valid``,
+``drain_row_valid``, ``drain_row_error``, ``apb_pready``, ``apb_pslverr``)
+fall through the asynchronous clear of a reset synchronizer, without waiting
+for a clock edge. The block's constraints do not bound that delay. A
+neighbour must take the reset as its own and not rely on these outputs
+falling before its next edge.
 
 Modes
 -----
@@ -134,21 +130,23 @@ Modes
      - ``test_mode`` = 0, ``scan_en`` = 0
      - ``clk`` 714 ps, ``pclk`` 5.0 ns
    * - ``shift``
-     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``test_mode`` = 1, ``scan_en`` = 1, ``rst_n`` = ``presetn`` = 1
      - both at 10 ns
 
-In shift mode there are 17 scan chains, 16 on ``clk`` and 1 on ``pclk``.
-``test_mode`` is static and connects the reset pins in place of the reset
-synchronizers. The chains invert, because the kit's scan flop has only an
-inverted output.
+There are 17 scan chains, 16 on ``clk`` and 1 on ``pclk`` (``scan_in[16]``,
+``scan_out[16]``). ``test_mode`` connects the reset pins in place of the
+reset synchronizers. The chains invert, because the kit's scan flop has only
+an inverted output.
 
 Port timing budgets
 -------------------
 
-The budgets below are the delays outside the block, in the functional mode.
+The budgets below are the delays outside the block in the functional mode.
 An input delay is the time after the clock edge at which the input arrives,
-and an output delay is the time before the next edge that the receiver needs.
-They are referred to the mean clock arrival at the block's port registers.
+and an output delay is the time before the next edge that the receiver
+needs. Both are referred to the mean clock arrival at the block's port
+registers. In the hand-off constraints this reference is the clock pin of
+the register nearest that mean at both SS and FF (``-reference_pin``).
 
 .. list-table::
    :header-rows: 1
@@ -168,90 +166,223 @@ They are referred to the mean clock arrival at the block's port registers.
    * - APB
      - 2.5 ns
      - 2.5 ns
+   * - scan (``func``)
+     - 286 ps (``clk``), 2.0 ns (``pclk``)
+     - 286 ps (``clk``), 2.0 ns (``pclk``)
 
-The timing views assume every input driven by a ``BUFx4f_ASAP7_75t_L`` and
-every output loaded with 5 fF. The ingress and descriptor budgets are wide
-because the memory controllers are across the die, and the drain request
-budget is tighter because the compute tile is adjacent.
+Every port has a minimum delay of zero on both sides. The block meets hold
+on an input that changes right at the reference edge, and it holds every
+output for the 8 ps of hold uncertainty after that edge. Any further hold
+that a receiver needs must come from the chip's own wiring or buffers.
+
+The budgets count from the clock arrival inside the block, not from the
+``clk`` pin. The Liberty models carry the block's clock tree as clock tree
+paths of the ``clk`` and ``pclk`` pins, which a timer applies only to a
+propagated clock, so the chip must time the block with propagated clocks.
+Timed from the pin, each input must then hold for about the tree's insertion
+delay after the pin's edge, and each output changes about that delay plus
+its clock-to-output after it. The chip's tree must deliver the block's
+clocks with that in mind. The read-back reports the models' setup and hold
+with every port at zero delay from the clock pins, which shows the size of
+both.
+
+The block was closed with each input driven by a ``BUFx4f_ASAP7_75t_L`` and
+each output loaded with 5 fF. The Liberty models and the hand-off
+constraints carry no driving cell, because a model written with one adds
+the driver's delay to every arc. The chip times the ports with its own
+drivers. The models leave out the bounds of the clock crossings, which lie
+between registers inside the APB bridge and touch no port arc.
+
+Credits and reset at the ports
+------------------------------
+
+The senders take ``rst_n`` as their own credit reset and hold their credit
+count at zero while it is low. After ``rst_n`` rises the block owes 8
+credits to every port. The first credit pulse is never sampled before edge
+c16, counted from the first rising edge that samples ``rst_n`` high, and the
+8 pulses follow on consecutive cycles. Every sender must be out of its
+credit reset by c12. The four cycles between cover the skew between the
+senders' reset synchronizers and the block's own.
+
+Across a core reset the senders must discard every return requested before
+it, including reads still outstanding in HBM, before descriptors are loaded
+again. The block cannot tell such a return from a new one, and it would be
+counted into a reloaded tile of the same slot and generation.
+
+The compute tile must keep the drain schedule of the *Ulundi-RCU interface*,
+section Drain port. A write waits behind the drain's reservations of its
+bank group, and only the gaps that the schedule leaves between reservations
+of one group bound that wait. The compute tile also drains only slots whose
+release it has sampled, expects each row 8 cycles after its request, and
+sends no request for a slot after the one with ``drain_req_last`` until the
+slot is released again.
+
+The descriptor loader holds ``desc_valid`` and ``desc_data`` until it samples
+``desc_ready`` high, issues the HBM reads of a tile only after its descriptor
+transfer has completed, and keeps the tiles of armed slots apart in the
+store.
 
 Supply
 ------
 
-* The chip feeds VDD and VSS at M7 feed points on a 50 um array, with the VSS
-  array offset from the VDD array by half a pitch (25 um). The block's M7
-  straps run through the points.
-* The block's grid runs from these points down through M7, M6 and M5 straps
-  to the cell rails on M2 and M1 and the SRAM stripes on M4.
-* The block keeps its own static drop within 3% of the supply (21 mV at
-  0.70 V) per rail, measured from the feed points, with 2.0 mW per SRAM
-  macro. The chip's grid drop down to the feed points adds to this, so at
-  the chip level the total limit must be shared out between the levels, and
-  the block's 3% is its share.
+* The chip feeds VDD and VSS at M7 points on a 50 um array, with VSS offset
+  from VDD by half a pitch in x and y. The array is centred on the die, and
+  each point is moved onto the nearest crossing of an M7 and an M6 strap of
+  its net. That gives 32 VDD and 28 VSS points.
+* These points are the only supply pins of the LEF. Each is a square of
+  M7 strap width on the strap. The straps themselves lie under the M7
+  obstruction.
+* The block's grid runs from the points through M7, M6 and M5 straps to
+  the cell rails on M1 and M2 and the SRAM supply stripes on M4.
+* The block's static drop, from the feed points to any instance, is kept
+  within 3% of the supply (21 mV at 0.70 V) per rail, with 2.0 mW per SRAM.
+  The chip's drop down to the feed points adds to it, so the chip must share
+  its own limit out between its grid and the block's 3%.
 
-Hand-off views
---------------
+Memories
+--------
 
-Make builds every view from a clean checkout and the installed kit.
+The 16 SRAMs are the kit's ``fakeram_256x128``. The kit gives them as
+abstracts only: the GDS holds each as an empty cell at its place, DRC and
+LVS treat it as a black box, and the LEF of the SRAM is what the block's
+routing respects.
 
-.. list-table::
-   :header-rows: 1
+Their Liberty is typical only. The block's own closure derates it by 10% at
+every corner, so every timing figure through an SRAM is an estimate, at SS
+and FF alike. In the block's Liberty models this concerns the internal
+closure only, since every port is registered and no port arc passes an
+SRAM.
 
-   * - view
-     - content
-   * - GDS
-     - the routed block, merged with the kit's cells, on the seven-layer map
-   * - LEF
-     - the abstract, with pins, supply feed points and obstructions up to M7
-   * - Liberty
-     - a timing model per corner (SS 0.63 V 100 C, TT, FF)
-   * - netlist
-     - the routed Verilog netlist with scan stitched
-   * - SPEF
-     - the extracted parasitics per corner
-   * - SDC
-     - the constraints of each mode (``func``, ``shift``)
+Each SRAM clock pin gets a buffer of its own, tapped early from the register
+tree. The SRAM needs 50 ps of input hold at every corner, against about
+22 ps of clock-to-output of its input registers at FF, so the tree clocks the
+SRAMs 45 ps ahead of those registers at FF. The lead is larger at SS. Its
+measured value for each layout is in the runs record. Because the lead rests
+on the typical-only view, it is an estimate too.
 
-Figures through the SRAM rest on its typical-only Liberty, derated by 10% at
-sign-off, and are estimates. The SRAM has no GDS and is a black box in DRC
-and LVS.
+What the block leaves out
+-------------------------
+
+* Pads, level shifters and power switches. The block has one supply.
+* Clock generation and the synchronization of the resets into the chip's
+  own domains. The block synchronizes both resets for itself.
+* Scan compression and SRAM self-test. The 17 chains go to the tester
+  directly.
+* SRAM layouts. The kit has none, so the GDS holds empty SRAM cells.
+* Any layer above M7, and any wiring of the chip across the block.
 
 Technology set-up
 -----------------
 
-The product's stack has no M8 and M9. A set-up script, run by make at build
-time, derives the seven-layer technology from the installed kit: the
-technology LEF without M8, M9, their vias and via rules, the routing-layer
-limits, the extraction rules and the KLayout layer map. Only those layers
-are removed, so the kit's DRC and LVS decks apply unchanged. The chip must
-use the same derived stack to read the block's views, and the block has no
-geometry above M7.
+The technology set-up script is a deliverable, so that the chip reads the
+block's views on the same stack. ``make tech`` runs it on the installed kit
+(``TECH_KIT``, by default the ASAP7 platform of ``FLOW_HOME``) and writes into
+``build/tech``. It derives:
 
-Obligations of the neighbours
------------------------------
+* the technology LEF without M8, M9, V7, V8, V9 and Pad, and without every
+  via and via rule that names them. It adds ``RESISTANCE RPERSQ`` to M1 to
+  M7 and a resistance to each cut V1 to V6, taken from the platform's own RC
+  settings (per-um resistance times minimum width), because the drop
+  analysis reads resistance from the LEF.
+* the layer limits: signals on M2 to M7, clocks on M4 to M7, with the
+  platform's RC of M1 to M7 and V1 to V6 and its wire RC
+* the routing tracks without M8 and M9
+* the extraction rules cut to seven layers, with M7 taking the kit's
+  coupling tables of a top layer
+* the KLayout technology and layer properties without the removed layers,
+  with absolute LEF paths so that a DEF streams from any folder
 
-The senders (memory controller return paths):
+The script then reads the derived stack back in a layout session with the
+cells and the SRAM, and stops make on any error. A content hash of the
+script and the kit files names its stamp, so a changed input reruns it. No
+kit file is copied into the repository.
 
-* take ``rst_n`` as their own credit reset, holding their credit count at
-  zero while it is low
-* are out of that reset within 12 ``clk`` cycles of ``rst_n`` rising, since
-  the first credit pulse can come 16 cycles after it
-* send a beat only while they hold a credit
-* send each beat index of a tile exactly once
-* discard every return requested before a core reset, including reads still
-  outstanding in HBM, before descriptors are loaded again
+Every kept layer keeps the kit's GDS number, so the kit's KLayout DRC deck
+(the platform's ``asap7.lydrc``) runs on the block's GDS unmodified. ASAP7
+has no LVS deck of its own. Sign-off's LVS traces the GDS on the kit's layer
+numbers, with the SRAM as a black box.
 
-The descriptor loader:
+Hand-off views
+--------------
 
-* holds ``desc_valid`` and ``desc_data`` stable until it samples
-  ``desc_ready`` high, which happens only when the descriptor is written or
-  refused
-* issues the HBM reads of a tile only after its descriptor transfer has
-  completed
-* keeps the tiles of slots in use from overlapping in the store
+``make handoff`` builds every view below from a clean checkout and the
+installed kit, writes the grid and drop reports, and reads every view back.
+Everything goes into ``build/rcu``. It must be run with the same
+``LAYOUT_THREADS`` as the layout, since the thread count enters the stamps of
+the layout stages.
 
-The compute tile:
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 28 36
 
-* drains only slots whose ``release_valid`` it has sampled
-* expects each row 8 cycles after its request
-* sends no request for a slot after the one with ``drain_req_last`` until
-  the slot is released again
+   * - view
+     - target
+     - files
+     - content
+   * - database, GDS
+     - ``make final``
+     - ``final/rcu.odb``, ``final/rcu.def``, ``final/rcu.gds``
+     - the routed block, merged with the kit's cell layouts, SRAMs as empty
+       cells
+   * - LEF
+     - ``make views``
+     - ``views/rcu.lef``
+     - abstract on M1 to M7, signal pins on M4 and M5, VDD and VSS pins at
+       the M7 feed points, each used layer obstructed over the die
+   * - Liberty
+     - ``make views``
+     - ``views/rcu_SS.lib``, ``views/rcu_TT.lib``, ``views/rcu_FF.lib``
+     - one timing model per corner, each written in a session with only that
+       corner loaded
+   * - netlist
+     - ``make views``
+     - ``views/rcu.v``
+     - the routed netlist with scan stitched, without taps and fill
+   * - SPEF
+     - ``make views``
+     - ``views/rcu_SS.spef``, ``views/rcu_TT.spef``, ``views/rcu_FF.spef``
+     - the extracted parasitics per corner
+   * - SDC
+     - ``make views``
+     - ``views/rcu_func.sdc``, ``views/rcu_shift.sdc``
+     - the constraints of each mode as plain numbers and reference pins
+   * - grid track share
+     - ``make grid-report``
+     - ``reports/grid_share.txt``
+     - share of the M5, M6 and M7 tracks taken by the grid, per layer
+   * - static drop
+     - ``make ir-report``
+     - ``reports/ir.txt``
+     - worst drop and instance per rail at 2.0 mW per SRAM
+   * - read-back
+     - ``make views-check``
+     - ``views_check/views_check.txt``
+     - the result of reading every view back
+
+The committed constraints take their reference pins from a helper of the
+sign-off installation. The hand-off SDC is written after they are applied,
+so it holds the chosen pins and plain numbers, with no ``source`` and no
+path of this machine.
+
+The drop report takes its power per instance from the power check of the
+last sign-off run in ``build/signoff/rcu`` (``signoff run`` with
+``--only power`` is enough), with 2.0 mW added to each SRAM. Without one it
+spreads a logic power (``IR_LOGIC_MW``) over the cells by area and gives
+each SRAM only the 2.0 mW, which reads the drop low. Its first line says
+which power it used.
+
+The read-back fails on a missing view, a ``source`` line or an absolute path
+in either SDC, a layer above M7 in the LEF or the GDS, or a report that it
+cannot parse. It reads:
+
+* the LEF over the seven-layer technology LEF alone, and the three Liberty
+  models under a shell that instantiates the block, with the pins of both
+  compared
+* the netlist, the SPEF and the hand-off SDC of each mode at SS and FF, in
+  a fresh timing session with only the kit's Liberty, where any warning
+  fails the read, and reports the worst setup and hold slack
+* the GDS in KLayout, for its top cell, its layers and a bounding box equal
+  to the die
+
+``make views-check-bad`` shows that the check fails on the committed
+constraints' form, an SDC that sources the helper by its path.
