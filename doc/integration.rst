@@ -107,8 +107,9 @@ insertion delay at each corner.
 asynchronously and released through synchronizers inside the block, so the
 chip may release them at any time. Each must be held low for at least
 20 ns, alone or together, in any order. For ``rst_n`` that is 28 ``clk`` and
-4 ``pclk`` cycles, which the APB handshake needs to clear on both sides. The
-*Ulundi-RCU interface*, section Resets, gives what each reset clears.
+4 ``pclk`` cycles, more than the 3 edges of each clock (about 17 ns) that the
+APB handshake needs to clear on both sides. The *Ulundi-RCU interface*,
+section Resets, gives what each reset clears.
 
 The handshake outputs (``in_credit``, ``desc_ready``, ``release_valid``,
 ``drain_row_valid``, ``drain_row_error``, ``apb_pready``, ``apb_pslverr``)
@@ -175,16 +176,15 @@ on an input that changes right at the reference edge, and it holds every
 output for the 8 ps of hold uncertainty after that edge. Any further hold
 that a receiver needs must come from the chip's own wiring or buffers.
 
-The budgets count from the clock arrival inside the block, not from the
-``clk`` pin. The Liberty models carry the block's clock tree as clock tree
-paths of the ``clk`` and ``pclk`` pins, which a timer applies only to a
-propagated clock, so the chip must time the block with propagated clocks.
-Timed from the pin, each input must then hold for about the tree's insertion
-delay after the pin's edge, and each output changes about that delay plus
-its clock-to-output after it. The chip's tree must deliver the block's
-clocks with that in mind. The read-back reports the models' setup and hold
-with every port at zero delay from the clock pins, which shows the size of
-both.
+Because the budgets count from the clock arrival inside the block and not
+from the ``clk`` pin, the chip must allow for the block's clock tree. The
+Liberty models carry the tree as clock tree paths of the ``clk`` and
+``pclk`` pins, which a timer applies only to a propagated clock, so the
+chip must time the block with propagated clocks. Timed from the pin, each
+input must then hold for about the tree's insertion delay after the pin's
+edge, and each output changes about that delay plus its clock-to-output
+after it. The read-back reports the models' setup and hold with every port
+at zero delay from the clock pins, which shows the size of both.
 
 The block was closed with each input driven by a ``BUFx4f_ASAP7_75t_L`` and
 each output loaded with 5 fF. The Liberty models and the hand-off
@@ -247,18 +247,20 @@ abstracts only: the GDS holds each as an empty cell at its place, DRC and
 LVS treat it as a black box, and the LEF of the SRAM is what the block's
 routing respects.
 
-Their Liberty is typical only. The block's own closure derates it by 10% at
-every corner, so every timing figure through an SRAM is an estimate, at SS
-and FF alike. In the block's Liberty models this concerns the internal
-closure only, since every port is registered and no port arc passes an
-SRAM.
+Their Liberty is typical only. The block's constraints derate it by 10% at
+every corner, and the hand-off SDC keeps that derate, but every timing
+figure through an SRAM is an estimate, at SS and FF alike. This holds for
+the netlist and SPEF views and for the block's own sign-off. In the Liberty
+models it concerns the internal closure only, since every port is
+registered and no port arc passes an SRAM.
 
 Each SRAM clock pin gets a buffer of its own, tapped early from the register
 tree. The SRAM needs 50 ps of input hold at every corner, against about
 22 ps of clock-to-output of its input registers at FF, so the tree clocks the
 SRAMs 45 ps ahead of those registers at FF. The lead is larger at SS. Its
-measured value for each layout is in the runs record. Because the lead rests
-on the typical-only view, it is an estimate too.
+measured value for each layout is in the runs record. The lead that is
+needed rests on the hold time of the typical-only view, so it is an estimate
+too.
 
 What the block leaves out
 -------------------------
@@ -284,7 +286,7 @@ block's views on the same stack. ``make tech`` runs it on the installed kit
   M7 and a resistance to each cut V1 to V6, taken from the platform's own RC
   settings (per-um resistance times minimum width), because the drop
   analysis reads resistance from the LEF.
-* the layer limits: signals on M2 to M7, clocks on M4 to M7, with the
+* the layer limits (signals on M2 to M7, clocks on M4 to M7), with the
   platform's RC of M1 to M7 and V1 to V6 and its wire RC
 * the routing tracks without M8 and M9
 * the extraction rules cut to seven layers, with M7 taking the kit's
