@@ -37,7 +37,7 @@ signoff: route final views checks scan-check bench-four-state bench-four-state-c
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one run shows every miss.
-CI_STEPS := test check-cases route flow-check early check-floorplan scan-check equiv
+CI_STEPS := test check-cases views-check-bad route flow-check early check-floorplan scan-check equiv
 
 .PHONY: ci
 ci:
