@@ -15,6 +15,7 @@ include tools/tools.mk
 -include mk/flow.mk
 -include mk/checks.mk
 -include mk/scan.mk
+-include mk/handoff.mk
 
 # SIGN-OFF
 .PHONY: help lock test signoff early
@@ -38,7 +39,7 @@ signoff: route final views checks scan-check bench-four-state bench-four-state-c
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one run shows every miss.
-CI_STEPS := test check-cases route flow-check early check-floorplan scan-check equiv
+CI_STEPS := test check-cases views-check-bad route flow-check early check-floorplan scan-check equiv
 
 .PHONY: ci
 ci:

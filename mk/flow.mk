@@ -97,18 +97,23 @@ $(FLOW_RUN)/final/$(FLOW_TOP).png: $(final_STAMP)
 	    || { tail -20 $(FLOW_RUN)/final/picture.log; exit 1; }
 
 # HAND-OFF VIEWS
-# Each corner's timing model and parasitics come from a session of its own.
+# A session for each corner's timing model and parasitics, and one for each
+# mode's constraints.
 VIEW_CORNERS := SS TT FF
-views_HASH := $(call content_hash,flow/views.tcl $(FLOW_COMMON),$(final_HASH) $(VIEW_CORNERS))
+VIEW_MODES := func shift
+VIEW_SOURCES := $(FLOW_RUN)/grid/reports/power_sources
+views_HASH := $(call content_hash,flow/views.tcl scripts/supply_pins.tcl $(FLOW_COMMON),$(final_HASH) $(VIEW_CORNERS) $(VIEW_MODES))
 views_STAMP := $(FLOW_RUN)/views/stamp.$(views_HASH)
 $(views_STAMP): | $(final_STAMP)
 	rm -rf $(FLOW_RUN)/views
 	mkdir -p $(FLOW_RUN)/views
-	for corner in $(VIEW_CORNERS); do \
-	    $(FLOW_ENV) FLOW_IN=$(abspath $(final_DB)) FLOW_CORNER=$$corner FLOW_VIEWS=$(abspath $(FLOW_RUN)/views) \
+	for session in $(VIEW_CORNERS) $(VIEW_MODES); do \
+	    case $$session in func|shift) sdc=rcu_$$session.sdc;; *) sdc=rcu_func.sdc;; esac; \
+	    $(FLOW_ENV) FLOW_IN=$(abspath $(final_DB)) FLOW_SESSION=$$session FLOW_SDC=$(abspath constraints)/$$sdc \
+	        FLOW_VIEWS=$(abspath $(FLOW_RUN)/views) FLOW_SOURCES=$(abspath $(VIEW_SOURCES)) \
 	        FLOW_REPORTS=$(abspath $(FLOW_RUN)/views/reports) \
-	        timeout $(STAGE_TIMEOUT) $(LAYOUT_RUN) flow/views.tcl > $(FLOW_RUN)/views/views_$$corner.log 2>&1 \
-	        || { tail -20 $(FLOW_RUN)/views/views_$$corner.log; exit 1; }; \
+	        timeout $(STAGE_TIMEOUT) $(LAYOUT_RUN) flow/views.tcl > $(FLOW_RUN)/views/views_$$session.log 2>&1 \
+	        || { tail -20 $(FLOW_RUN)/views/views_$$session.log; exit 1; }; \
 	done
 	ls $(FLOW_RUN)/views
 	touch $@
