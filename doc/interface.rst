@@ -467,6 +467,54 @@ free the slot.
    * - row at or above ceil(count/8)
      - ``DRAIN_RANGE``
 
+Drain schedule
+~~~~~~~~~~~~~~
+
+A request that passes its checks reserves the banks of its row for one
+arbitration cycle, and writes to those banks wait (see `Requests that
+meet`_). Without gaps in the reservations a write could wait for ever, so
+the compute tile must keep this schedule:
+
+* At most R = 2 requests sampled at consecutive edges may have rows that
+  cover one bank.
+* After such a run the next edge samples no request, or a request whose row
+  does not cover that bank.
+
+At N = 16 the banks of a row are its bank group R[0], so the rule reads: no
+more than 2 requests in a row to one bank group. At N = 8 every row covers
+every bank, so the rule limits every run of requests to 2.
+
+We chose R = 2 because it is the shortest run that still lets the drain
+reach 5 beats per cycle when every row falls on the same banks (every tile
+at N = 8, or a tile of one row). The compute tile can then request a row in
+2 cycles out of 3, which is 5.33 beats per cycle, where runs of 1 give only
+4. A tile read in row order alternates bank groups at N = 16 and never makes
+a run longer than 1.
+
+While the schedule is kept, a port that holds a beat in its FIFO or replay
+queue goes at most P·R + P − 1 = 23 cycles without a grant, for P = 8
+ports. The bound follows from the arbiter's rules:
+
+* A port offers its oldest beat whenever that beat's banks are not
+  reserved. The oldest beat is the older replay entry, or FIFO 0 while the
+  replay queue is empty, and it stays the oldest until it is granted.
+* The round robin of a bank moves only on a grant, and no port is granted a
+  reserved bank. Each loss therefore moves the waiting port at least one
+  place closer to the head of that bank's order, and it wins after at most
+  P − 1 losses.
+* Each of these P offers can follow a run of R reserved cycles, so the
+  longest wait is (P − 1)(R + 1) + R cycles. A grant of a younger beat of the
+  port in the meantime only ends the count earlier.
+
+The pipeline model checks the same bound at 2 ports, where it is 7 cycles
+for R = 3 and 5 for R = 2, and finds it reached and not exceeded. The
+argument above does not depend on the number of ports, so the 2-port check
+confirms its form but not the 8-port figure, because the model cannot hold
+8 ports within its run time. The testbench measures the 8-port case
+directly (``+test=drain_schedule``). With the drain at the limit of the
+schedule and all eight ports writing one bank, it sees a wait of exactly 23
+cycles, and with runs of 3 it sees 31, which is the same formula at R = 3.
+
 APB registers
 -------------
 
@@ -678,6 +726,7 @@ except where a flag is named.
 * The compute tile drains only slots whose release it has sampled, and
   issues no further request for a slot after the one with
   ``drain_req_last`` until the slot is released again (``DRAIN_STATE``).
+* The compute tile keeps the `Drain schedule`_.
 
 Requests that meet
 ------------------
@@ -694,11 +743,8 @@ Requests that meet
        order between ports is free.
    * - a drain read and a write on one bank
      - The drain goes first. Its bank group is reserved for that arbitration
-       cycle and the write waits. A write has no upper bound on its wait
-       while the compute tile requests rows of the same bank group in every
-       cycle, so the compute tile must leave gaps in such a run. The pipeline
-       model bounds the wait at P·R + P − 1 cycles for P ports and runs of at
-       most R cycles, checked at 2 ports only.
+       cycle and the write waits. The wait is bounded only while the compute
+       tile keeps the `Drain schedule`_.
    * - two slots complete in one cycle
      - Both are released, one per cycle, in ascending slot order.
    * - a descriptor for a slot that is not FREE
