@@ -8,7 +8,7 @@ BENCH_FILES   := tb/rcu_ref.sv tb/rcu_tb.sv
 BENCH_RUNS    := tests/cases/bench_runs.txt
 BENCH_LIMIT_S ?= 120
 
-.PHONY: bench bench-build bench-one bench-four-state bench-four-state-case
+.PHONY: bench bench-build bench-one bench-four-state bench-four-state-case bench-wait-case
 
 bench-build: $(SIM_BENCH_BIN)
 
@@ -78,4 +78,17 @@ bench-four-state-case:
 	  echo "four-state check failed on the undriven release_slot: $$(grep -m1 'unknown control output' $(UNDRIVEN_DIR)/run.log)"; \
 	else \
 	  echo "four-state check missed the undriven release_slot (exit $$rc)"; exit 1; \
+	fi
+
+# The write wait check must fail when the drain holds bank group 0 for runs of three, one more than
+# the schedule allows. The target passes when the check fires.
+WAIT_CASE_LOG = $(BENCH_DIR)/wait_case.log
+
+bench-wait-case: $(SIM_BENCH_BIN)
+	@timeout $(BENCH_LIMIT_S) $(SIM_BENCH_RUN) +test=drain_schedule +drain_run=3 +period_ns=0.714 > $(WAIT_CASE_LOG) 2>&1; \
+	grep 'FIGURE write_wait_longest_cycles' $(WAIT_CASE_LOG); \
+	if grep -q '^BENCH FAIL' $(WAIT_CASE_LOG) && grep -q 'without a grant for more than' $(WAIT_CASE_LOG); then \
+	  echo "wait check failed on runs of three: $$(grep -m1 'without a grant' $(WAIT_CASE_LOG))"; \
+	else \
+	  echo "wait check missed runs of three"; exit 1; \
 	fi

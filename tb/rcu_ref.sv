@@ -12,6 +12,8 @@ package rcu_ref;
   localparam int DRAIN_LATENCY = 8;
   localparam int CREDIT_START  = 16;       // first core edge that may sample a credit pulse
   localparam int RELEASE_DELAY = 6;        // edges from driving the last beat to sampling its release, at least
+  localparam int DRAIN_RUN     = 2;        // drain requests in a row that may cover one bank
+  localparam int WAIT_BOUND    = PORTS * DRAIN_RUN + PORTS - 1;   // cycles a port with queued beats goes without a grant
 
   // REGISTER MAP
   localparam logic [11:0] REG_ID             = 12'h000;

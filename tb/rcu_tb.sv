@@ -182,9 +182,26 @@ module rcu_tb;
   bit  drain_extras = 0;
   bit  auto_reload = 0;
   int  rows_returned = 0;
+  int  drain_run = 0;                  // when set, bank group 0 gets this many requests in a row, then a cycle off
+  int  drain_phase = 0;
+  int  filler_slot = 0;                // released tile whose row 0 is in group 0 and row 1 in group 1
+  int  group_run [2] = '{0, 0};
+  int  longest_run = 0;
   realtime last_drain_time = 0.0;      // edge that samples the latest request
   int  max_latency = 0;
   int  release_order [$];
+
+  // write wait, dated from the releases of one-beat tiles
+  bit wait_check = 0;
+  bit wait_live [SLOTS];
+  int wait_port [SLOTS];
+  int wait_entry [SLOTS];              // edge that samples the beat
+  int wait_grant [SLOTS];              // the same edge for a beat that meets no wait, -1 until released
+  int wait_delay = 0;                  // edges from sampling a beat that meets no wait to its release
+  int wait_count [PORTS];
+  int longest_wait = 0;
+  int last_release = -100;
+  int release_delay = 0;               // of the latest release, from the edge that sampled the tile's last beat
 
   // throughput window
   int window_start = 0;
@@ -314,6 +331,59 @@ module rcu_tb;
       drain_queue.push_back('{slot, rows[i], i == rows.size() - 1});
   endfunction
 
+  // Group 0 takes drain_run requests in a row and then a cycle off, which a row of group 1 fills.
+  // Last requests of released tiles take the group 0 places first.
+  function automatic drain_t scheduled_request();
+    drain_t request;
+    if (drain_phase == drain_run)
+      request = '{filler_slot, 1, 0};
+    else if (drain_queue.size() != 0)
+      request = drain_queue.pop_front();
+    else
+      request = '{filler_slot, 0, 0};
+    drain_phase = drain_phase == drain_run ? 0 : drain_phase + 1;
+    return request;
+  endfunction
+
+  function automatic void track_runs(bit requested, int group);
+    for (int g = 0; g < 2; g++) begin
+      group_run[g] = requested && group == g ? group_run[g] + 1 : 0;
+      if (group_run[g] > longest_run)
+        longest_run = group_run[g];
+    end
+  endfunction
+
+  // A one-beat tile is released wait_delay edges after the grant that a beat meeting no wait gets,
+  // while releases do not queue. Each port counts the cycles in which it holds a beat and no grant.
+  function automatic void track_waits();
+    int index;
+    bit granted [PORTS];
+    bit queued [PORTS];
+    index = cycle - wait_delay;
+    for (int p = 0; p < PORTS; p++) begin
+      granted[p] = 0;
+      queued[p] = 0;
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      if (!wait_live[s] || wait_entry[s] > index)
+        continue;
+      if (wait_grant[s] == index)
+        granted[wait_port[s]] = 1;
+      else
+        queued[wait_port[s]] = 1;
+      if (wait_grant[s] >= 0 && wait_grant[s] <= index)
+        wait_live[s] = 0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_count[p] = !granted[p] && queued[p] ? wait_count[p] + 1 : 0;
+      if (wait_count[p] > longest_wait)
+        longest_wait = wait_count[p];
+      if (wait_count[p] == WAIT_BOUND + 1)
+        report_error($sformatf("port %0d holds a beat without a grant for more than %0d cycles (edge %0d)", p,
+                               WAIT_BOUND, index));
+    end
+  endfunction
+
   function automatic bit beats_pending();
     for (int p = 0; p < PORTS; p++)
       if (send_queue[p].size() != 0)
@@ -385,6 +455,14 @@ module rcu_tb;
         report_error($sformatf("unknown release_slot at edge %0d", cycle));
       slot = int'(release_slot);
       model.release_seen(slot, cycle);
+      release_delay = cycle - model.last_write_edge[slot];
+      if (wait_check) begin
+        if (cycle - last_release <= 2)
+          report_error($sformatf("releases at edges %0d and %0d, too close to date their grants", last_release, cycle));
+        last_release = cycle;
+        if (wait_live[slot])
+          wait_grant[slot] = cycle - wait_delay;
+      end
       if (release_order.size() != 0) begin
         if (release_order[0] != slot)
           report_error($sformatf("release of slot %0d at edge %0d, slot %0d expected first", slot, cycle, release_order[0]));
@@ -431,6 +509,9 @@ module rcu_tb;
       void'(expected_rows.pop_front());
     end
 
+    if (wait_check)
+      track_waits();
+
     // DESCRIPTOR LOADER
     if (loading) begin
       if (desc_ready === 1'b1) begin
@@ -476,8 +557,8 @@ module rcu_tb;
         drain_req_last  <= 1'(random_word());
       end
     end
-    else if (drain_queue.size() != 0 && chance(drain_percent)) begin
-      request = drain_queue.pop_front();
+    else if (drain_run > 0 || (drain_queue.size() != 0 && chance(drain_percent))) begin
+      request = drain_run > 0 ? scheduled_request() : drain_queue.pop_front();
       model.drain_request(request.slot, request.row, request.last, cycle + 1, refused, row_data);
       expected_rows.push_back('{cycle + 1, request.slot, request.row, refused, row_data});
       drain_req_valid <= 1'b1;
@@ -485,6 +566,8 @@ module rcu_tb;
       drain_req_row   <= 4'(request.row);
       drain_req_last  <= request.last;
       last_drain_time = $realtime + clk_period;
+      if (drain_run > 0)
+        track_runs(!refused, (model.base[request.slot] + request.row) % 2);
       if (request.last && !refused && auto_reload)
         load_queue.push_back('{make_descriptor(request.slot, model.generation[request.slot] + 1,
                                                model.base[request.slot], model.count[request.slot]),
@@ -547,6 +630,12 @@ module rcu_tb;
                                head.tag, head.kind, p, fate.name()));
       if (fate == BEAT_WRITTEN && !predict_replays)
         model.replays_known = 0;
+      if (fate == BEAT_WRITTEN && wait_check) begin
+        wait_live[slot] = 1;
+        wait_port[slot] = p;
+        wait_entry[slot] = cycle + 1;
+        wait_grant[slot] = -1;
+      end
       if (fate == BEAT_WRITTEN && cycle + 1 >= window_start && cycle + 1 < window_end)
         window_beats++;
       in_valid[p] <= 1'b1;
@@ -886,6 +975,7 @@ module rcu_tb;
       "reset_sweep": test_reset_sweep();
       "registers":   test_registers();
       "random":      test_random();
+      "drain_schedule": test_drain_schedule();
       default:       report_error($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1049,3 +1049,63 @@
         clear_counters();
     end
   endtask
+
+  // DRAIN SCHEDULE AND WRITE WAIT
+  // The drain holds bank group 0 for drain_run cycles and then reads group 1 for one, while the eight
+  // ports send one-beat tiles that all fall in bank 0. Every beat contests that bank in the one free
+  // cycle of the pattern, and its release dates its grant. +drain_run=N sets a longer run than the
+  // schedule allows, and the wait check must then fail.
+  localparam int SCHEDULE_ROUNDS = 6;
+
+  task automatic test_drain_schedule();
+    int run;
+    int slots [$];
+    int first_port;
+    wait_core_up();
+    run = DRAIN_RUN;
+    void'($value$plusargs("drain_run=%d", run));
+
+    // A beat alone meets no wait, and its release delay dates the grants below.
+    auto_drain = 1;
+    load(0, 1, 0, 1, TRAFFIC_NONE);
+    wait_loaded();
+    push_beat(0, 0, 0, KIND_WRITE);
+    wait_until_idle();
+    wait_delay = release_delay;
+
+    auto_drain = 0;
+    filler_slot = SLOTS - 1;
+    load(filler_slot, 1, 480, 16);
+    wait_state(filler_slot, RELEASED);
+
+    auto_drain = 1;
+    drain_shuffle = 0;
+    drain_run = run;
+    wait_check = 1;
+    for (int round = 0; round < SCHEDULE_ROUNDS; round++) begin
+      slots.delete();
+      for (int s = 0; s < filler_slot; s++) begin
+        load(s, model.generation[s] + 1, 2 * s, 1, TRAFFIC_NONE);
+        slots.push_back(s);
+      end
+      wait_loaded();
+      slots = shuffled(slots);
+      for (int p = 0; p < PORTS; p++)
+        repeat (random_below(4)) push_gap(p);
+      first_port = random_below(PORTS);
+      foreach (slots[i])
+        push_beat((first_port + i) % PORTS, slots[i], 0, KIND_WRITE);
+      foreach (slots[i])
+        wait_state(slots[i], FREE);
+    end
+    core_wait(wait_delay + 2);
+    wait_check = 0;
+    drain_run = 0;
+    drain_now(filler_slot, 0, 1);
+
+    $display("FIGURE release_delay_edges %0d", wait_delay);
+    $display("FIGURE drain_group_run_longest %0d", longest_run);
+    $display("FIGURE write_wait_longest_cycles %0d", longest_wait);
+    if (longest_run != run)
+      report_error($sformatf("drain runs on one bank group reached %0d, %0d intended", longest_run, run));
+  endtask
