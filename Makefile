@@ -21,6 +21,7 @@ help:
 	@echo "make ci        test, then the flow through detailed routing and its checks"
 	@echo "make signoff   every stage from a clean checkout to GDS, then the whole sign-off"
 	@echo "make model     the protocol models (outside CI)"
+	@echo "make model-witness  the pipeline model copy that must reach a grant of FIFO 1"
 
 lock:
 	signoff lock
@@ -31,7 +32,7 @@ test:
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/rcu/detail_place/rcu.def --out $(BUILD)/signoff/early
 
-signoff: route final views checks scan-check bench-four-state bench-four-state-case
+signoff: route final views checks scan-check bench-four-state bench-four-state-case bench-wait-case
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/rcu
 
 # CONTINUOUS INTEGRATION

@@ -21,9 +21,10 @@ Model      Size                                        States       Rules fired 
 =========  ==========================================  ===========  ===========  ========  ========
 message    1 slot, 2 ports, 1 credit each, tiles of    17,108,208   116,063,160  168 s     no error
            1 or 2 beats, 3 generations, 1-bit hash
-pipeline   2 ports, 2 banks, 2 slots of 2 beats,       1,893,397    30,935,988   169 s     no error
-           3 credits and FIFO entries per port,
-           reservation runs up to 3 cycles
+pipeline   2 ports, 2 banks, slots of 3 and 2 beats,   2,717,724    26,480,299   234 s     no error
+           3 credits and FIFO entries on port 0,
+           1 on port 1, reservation runs up to 3
+           cycles
 =========  ==========================================  ===========  ===========  ========  ========
 
 Run times are wall-clock on 4 threads of the shared build machine. Fields
@@ -123,18 +124,28 @@ completed slots enter the release queue in slot order, and
 the end of I5.
 
 Beat lane ``l`` of slot ``s`` goes to bank ``(s + l) mod 2``, so the two
-slots collide on both banks. The drain reserves at most one bank per cycle,
-freely chosen, but never the same bank for more than three cycles in a row.
-At this scale one bank stands for a quad of banks, so readiness is decided
-per bank.
+slots collide on both banks. Slot 0 holds a tile of 3 beats and slot 1 a
+tile of 2, so bank 0 takes three beats and bank 1 two. The drain reserves at
+most one bank per cycle, freely chosen, but never the same bank for more
+than three cycles in a row. At this scale one bank stands for a quad of
+banks, so readiness is decided per bank.
 
-We chose 3 credits and runs of 3 reserved cycles because that is the
-smallest size at which a FIFO beat can lose behind a full replay queue.
-Both replay entries must then wait on one reserved bank. With only two
-beats per bank in the model, neither entry can lose to another port, so the
-bank must stay reserved from the cycle in which the first entry moves to
-the cycle in which FIFO 0 loses, at least 3 cycles. The third beat of the
-port must already be in the FIFO, which takes 3 credits.
+Port 0 has 3 credits and FIFO entries, and port 1 has 1 credit and sends no
+stale beats. Port 0 carries the cases of a single port, and port 1 is there
+to contest a bank. We chose 3 credits and runs of 3 reserved cycles because
+that is the smallest size at which a FIFO beat can lose behind a full
+replay queue. Both replay entries must then wait on one reserved bank while
+a third beat of the port is already in the FIFO.
+
+The third beat on bank 0 is what a grant of FIFO 1 needs. Two FIFO entries
+can only build up while the replay queue is full, because FIFO 0 leaves in
+every cycle in which a replay entry is free. Port 0 fills both replay
+entries with beats for bank 0 while it is reserved and queues a third one
+behind them in FIFO 0, with a beat for bank 1 in FIFO 1. The bank is free
+for one cycle, in which the older replay entry is granted, and reserved
+again in the next, in which only FIFO 1 is ready. With two beats per bank
+the replay queue could fill only through a loss to the other port, which
+needs a third beat on the bank as well.
 
 The following properties are checked:
 
@@ -168,7 +179,9 @@ In the trace at R = 3 the port's beat waits 3 reserved cycles, loses the
 bank to the other port in the free cycle and waits 3 more reserved cycles.
 In the RTL the bound holds only for the same limit on the drain's runs,
 because the drain has priority and may hold one bank group for as long as
-the compute tile asks.
+the compute tile asks. The *Ulundi-RCU interface* states that limit as an
+obligation of the compute tile and carries the bound to 8 ports (section
+"Drain schedule").
 
 To show that the rule's cases are reached, we ran copies of the model with
 an invariant that must fail on the case. These were reached:
@@ -179,6 +192,16 @@ an invariant that must fail on the case. These were reached:
   port wins bank 1.
 - A FIFO pop and an I2 drop on one port in one cycle, which adds two owed
   credits, in 6 cycles.
+- A grant of FIFO 1, which pops two FIFO entries in one cycle. The copy
+  fails after 677,041 states and 21 s, with a trace of 9 cycles: port 0 waits
+  two cycles for its first credit, sends three beats for bank 0 and one for
+  bank 1, and bank 0 is reserved for 3 cycles, free for one and reserved
+  again. ``make model-witness`` makes the copy and fails if it finds no
+  such grant.
+
+The first two were found with both ports at 3 credits and 2 beats per tile
+and were not run again at the present size. The table of wait bounds above
+was taken at that size as well.
 
 Left out of the pipeline model:
 
@@ -187,21 +210,22 @@ Left out of the pipeline model:
 - The data path. In the RTL the write-out register follows the offered beat
   and a free replay entry follows FIFO 0, and the model tracks beat
   identities only.
-- Two FIFO pops in one cycle. A granted FIFO 1 needs two FIFO entries at
-  the start of a cycle in which a replay entry is free. Because FIFO 0
-  leaves in every such cycle, the FIFO can only have filled while the
-  replay queue was full, and a replay entry was granted in the cycle
-  before. The port then holds every beat of the model, two on each bank.
-  Its replay queue could only have filled in a cycle in which one of its
-  beats lost a bank to the other port, which needs a third beat on that
-  bank. A copy with an invariant on a FIFO 1 grant passed all 1,893,397
-  states. An owed count that grows by two pops and a drop in one
-  cycle is therefore not reached either. At 3 beats per tile and 2 credits
-  the run had passed 12 million states after 400 s and was stopped.
-  ``+test=conflicts`` drives the traffic for this case (a bank group held
-  for eight cycles behind a full replay queue, with contested beats after
-  it), and the idle check finds every credit returned, but no check counts
-  FIFO 1 grants.
+- Two ports with deep queues at once. Port 1 holds one credit and sends no
+  stale beats, so its FIFO never holds two entries, it never grants FIFO 1
+  and it never drops a beat in I2. Both ports run the same logic, and port
+  0 covers these cases alone, but their meeting in one cycle is not
+  checked. The sizes that keep both ports at 3 credits do not finish in
+  five minutes. With 3 beats on bank 0 and 3 credits on both ports, the
+  witness copy alone took 7,005,132 states and 568 s to reach the FIFO 1
+  grant. With port 1 at one credit but still sending stale beats, the whole
+  model took 3,919,501 states and 354 s. The run time of the present size
+  (234 s) leaves little margin on a loaded machine.
+- An owed count that grows by two pops and a drop in one cycle. The model
+  can now reach it on port 0, but no witness was run for it.
+- Every FIFO 1 grant in the RTL. ``+test=conflicts`` drives the traffic for
+  this case (a bank group held for eight cycles behind a full replay queue,
+  with contested beats after it), and the idle check finds every credit
+  returned, but no bench check counts FIFO 1 grants.
 
 Findings and decisions
 ----------------------

@@ -6,7 +6,7 @@ MODEL_TIMEOUT ?= 300
 MODEL_DIR ?= build/model
 MODELS := message pipeline
 
-.PHONY: model model-tools
+.PHONY: model model-tools model-witness
 model-tools:
 	@command -v $(RUMUR) >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 
@@ -27,3 +27,22 @@ $(MODEL_DIR)/%.log: $(MODEL_DIR)/%.run
 	grep -q 'No error found' $@.part
 	@grep 'rules fired in' $@.part | grep -v explored
 	@mv $@.part $@
+
+# A copy of the pipeline model with an assertion on every grant of FIFO 1 must fail, which shows
+# that the model reaches the case. The target fails when the copy finds no such error or the edit
+# no longer applies.
+WITNESS_DIR ?= $(MODEL_DIR)/witness
+
+model-witness: | model-tools
+	@mkdir -p $(WITNESS_DIR)
+	sed 's/^\( *\)pops\[p\] := 2;$$/&\n\1assert false "FIFO 1 granted";/' model/pipeline.m > $(WITNESS_DIR)/pipeline.m
+	@grep -q 'FIFO 1 granted' $(WITNESS_DIR)/pipeline.m || { echo "the witness edit does not apply to model/pipeline.m"; exit 2; }
+	$(RUMUR) --threads $(MODEL_THREADS) --output $(WITNESS_DIR)/pipeline.c $(WITNESS_DIR)/pipeline.m
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $(WITNESS_DIR)/pipeline.run $(WITNESS_DIR)/pipeline.c -lpthread
+	@timeout $(MODEL_TIMEOUT) $(WITNESS_DIR)/pipeline.run > $(WITNESS_DIR)/run.log 2>&1; \
+	if grep -q 'Assertion failed: .*FIFO 1 granted' $(WITNESS_DIR)/run.log; then \
+	  echo "FIFO 1 granted in a trace of $$(grep -c '^Rule ' $(WITNESS_DIR)/run.log) steps"; \
+	  grep 'rules fired in' $(WITNESS_DIR)/run.log | grep -v explored; \
+	else \
+	  echo "no FIFO 1 grant within $(MODEL_TIMEOUT) s"; exit 1; \
+	fi

@@ -3,14 +3,18 @@ const
   PORTS: 2;
   BANKS: 2;
   SLOTS: 2;
-  BEATS: 2;               -- beats per tile, one per bank
-  CREDITS: 3;             -- credits per port and FIFO depth
+  BEATS: 3;               -- most beats per tile
+  CREDITS: 3;             -- credits and FIFO depth of port 0, port 1 has one
   RESERVE_RUN: 3;         -- longest run of reserved cycles on one bank
   WAIT_LIMIT: 7;          -- cycles a port may hold queued beats without a grant
 
 -- Three credits and reservation runs of three cycles are the least at which a FIFO beat can lose
 -- behind a full replay queue. Both replay entries must wait on one reserved bank while a third beat
 -- of the port is already in the FIFO.
+
+-- Slot 0 holds a tile of three beats and slot 1 one of two, so bank 0 takes three beats. A grant of
+-- FIFO 1 needs three beats of one port on one bank, two in the replay queue and one in FIFO 0.
+-- Port 1 only contests banks, so it gets one credit and no stale beats to keep the states down.
 
 type
   port_t: 0..PORTS-1;
@@ -74,6 +78,16 @@ var
   status: array[slot_t] of array[lane_t] of beat_status_t;
 
 -- HELPERS
+function credits_of(p: port_t): credit_t;
+begin
+  return (p = 0) ? CREDITS : 1;
+end;
+
+function beats_of(slot: slot_t): count_t;
+begin
+  return (slot = 0) ? BEATS : BEATS - 1;
+end;
+
 function bank_of(beat: beat_t): bank_t;
 begin
   return (beat.slot + beat.lane) % BANKS;
@@ -126,9 +140,9 @@ begin
   if sender_credits[p] = 0 then return false; end;
   if choice <= SLOTS*BEATS then
     slot := (choice - 1) / BEATS;
-    return state[slot] = ARMED & status[slot][(choice - 1) % BEATS] = UNSENT;
+    return (choice - 1) % BEATS < beats_of(slot) & state[slot] = ARMED & status[slot][(choice - 1) % BEATS] = UNSENT;
   end;
-  return true;
+  return p = 0;           -- stale beats on port 0 only
 end;
 
 function make_beat(choice: send_t): beat_t;
@@ -202,7 +216,7 @@ begin
       beat := write_stage[b].beat;
       assert state[beat.slot] = ARMED "grant counted for a slot that is not armed";
       written[beat.slot] := written[beat.slot] + 1;
-      if written[beat.slot] = BEATS then
+      if written[beat.slot] = beats_of(beat.slot) then
         completed[beat.slot] := true;
       end;
     end;
@@ -214,7 +228,7 @@ begin
   if release_count > 0 then
     head := release_queue[0];
     for l: lane_t do
-      assert status[head][l] = WRITTEN "release before the last write";
+      assert l >= beats_of(head) | status[head][l] = WRITTEN "release before the last write";
     end;
     release_valid := true;
     release_slot := head;
@@ -319,7 +333,7 @@ begin
       if i2[p].drop then
         pops[p] := pops[p] + 1;
       else
-        assert fifo_count[p] < CREDITS "FIFO over capacity";
+        assert fifo_count[p] < credits_of(p) "FIFO over capacity";
         fifo[p][fifo_count[p]].valid := true;
         fifo[p][fifo_count[p]].beat := i2[p].beat;
         fifo[p][fifo_count[p]].bank := bank_of(i2[p].beat);
@@ -350,7 +364,7 @@ begin
 
     -- owed count, one pulse per cycle including this cycle's pops and drop
     total := owed[p] + pops[p];
-    assert total <= CREDITS "owed credits overflow";
+    assert total <= credits_of(p) "owed credits overflow";
     credit_pulse[p] := total > 0;
     if total > 0 then
       total := total - 1;
@@ -375,7 +389,7 @@ begin
   for p: port_t do
     sender_credits[p] := 0;
     credit_pulse[p] := false;
-    owed[p] := CREDITS;
+    owed[p] := credits_of(p);
     clear_stage(i2[p]);
     for f: fifo_index_t do clear_entry(fifo[p][f]); end;
     fifo_count[p] := 0;
@@ -430,7 +444,7 @@ end;
 -- PROPERTIES
 invariant "credits conserved"
   forall p: port_t do
-    sender_credits[p] + (credit_pulse[p] ? 1 : 0) + (i2[p].valid ? 1 : 0) + fifo_count[p] + owed[p] = CREDITS
+    sender_credits[p] + (credit_pulse[p] ? 1 : 0) + (i2[p].valid ? 1 : 0) + fifo_count[p] + owed[p] = credits_of(p)
   end;
 
 invariant "replay entries in age order"
