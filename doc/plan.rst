@@ -655,7 +655,8 @@ interface specification, independently of the RTL, and its runs take under
      - each reset, and both, in each cycle of an APB transfer
    * - ``registers``
      - the register map, slot fields in each state, read-only and unmapped
-       accesses
+       accesses, and event counters carried past 256, ``DESC_REFUSED``
+       included
    * - ``random``
      - a random mix of traffic, errors and register accesses
 

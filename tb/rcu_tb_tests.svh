@@ -865,6 +865,7 @@
     logic [11:0] read_only [10] = '{REG_ID, REG_SLOT_BUSY, REG_SLOT_RELEASED, REG_BEATS_WRITTEN, REG_REPLAYS,
                                     REG_TILES_RELEASED, REG_ERRORS, 12'h118, 12'h11C, 12'h1FC};
     int carry_points [3] = '{300, 600, 1100};
+    int refusal_points [2] = '{300, 530};
     wait_core_up();
     apb_check(REG_ID);
     apb_check(12'h001);
@@ -933,6 +934,15 @@
       while (model.tiles_released < carry_points[i])
         core_wait(10);
       stop_traffic();
+      check_idle_registers();
+    end
+
+    // Refused descriptors, by count and by range in turn, carry DESC_REFUSED past 256 and 512.
+    foreach (refusal_points[point]) begin
+      for (int n = int'(model.desc_refused); n < refusal_points[point]; n++)
+        load_word(n % 2 == 0 ? make_descriptor(random_below(SLOTS), 1, 0, 0)
+                             : make_descriptor(random_below(SLOTS), 1, 1023, 1));
+      wait_loaded(4000);
       check_idle_registers();
     end
 
