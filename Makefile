@@ -13,6 +13,7 @@ include tools/tools.mk
 -include mk/flow.mk
 -include mk/checks.mk
 -include mk/scan.mk
+-include mk/proof.mk
 
 # SIGN-OFF
 .PHONY: help lock test signoff early
@@ -21,6 +22,7 @@ help:
 	@echo "make ci        test, then the flow through detailed routing and its checks"
 	@echo "make signoff   every stage from a clean checkout to GDS, then the whole sign-off"
 	@echo "make model     the protocol models (outside CI)"
+	@echo "make mutant-proof  the proof of the survivor that changes no output (outside CI)"
 
 lock:
 	signoff lock
