@@ -673,6 +673,73 @@ layer, and a floorplan check (utilization, keep-outs, pin sides, macro
 orientation, chains, routing layers). The block is one flat level, so its
 timing is the flat timing and no separate run is needed.
 
+Mutants
+~~~~~~~
+
+The sign-off mutants check left two survivors of the bench. We answer one
+with a test and prove the other equal to the design, and the RTL stays as it
+is for both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - survivor
+     - change
+     - answer
+   * - 0 (all)
+     - bit 0 of the next ``bytes_full`` of event counter 4
+       (``DESC_REFUSED``) stuck at 1, in ``rcu_regs``
+     - killed by the ``registers`` run
+   * - 111 (control)
+     - the term ``increment != 4'd0`` of ``counting`` stuck at 1 for slot 9,
+       in ``rcu_complete``
+     - proved equal by ``make mutant-proof``
+
+Survivor 0 adds one to bits 15:8 of the stored upper-byte copy at every carry
+out of the low byte, so it shows only once ``DESC_REFUSED`` passes 255. No run
+refused that many descriptors. The ``registers`` run now refuses descriptors
+by count and by range in turn until the counter passes 256 and 512, and reads
+every counter at both points. With the mutant the first read gives
+0x0001012C for 300.
+
+Survivor 111 widens the clock gate enable of slot 9 and lets its counters add
+zero. It can reach an output only through the slot's done term, which with a
+zero increment needs a remaining count of zero while the slot is ARMED past
+its arm cycle. That never happens, because the count loaded is 1 to 128 and
+the slot leaves ARMED at the same edge at which its remaining count reaches
+zero.
+
+``make mutant-proof`` applies the patch of the mutant to a copy of the RTL in
+the build folder, builds a miter of the two with Yosys
+(``scripts/mutant_proof.tcl``) and proves it with SBY on z3 by induction of
+depth 1. The proof rests on these points:
+
+* Both copies start with every register at zero, as in the sign-off's own
+  proof, and every input is free, the resets included.
+* Only the descriptor table and the completion counters are kept. Every other
+  unit is cut at its ports, so its outputs become inputs that both copies
+  share and its inputs become compared outputs. Equal inputs give a cut unit
+  equal outputs, so the cut only widens what the proof covers.
+* Every register of the kept units is compared, not only the ports. Three
+  invariants of the design copy make this equality inductive: an ARMED slot 9
+  past its arm cycle has a remaining count above zero, the count of slot 9 is
+  not zero in the cycle after its arm, and the registered count check of
+  group 1 agrees with the registered descriptor count.
+* The clock gates of the completion counters are held open. The proof asserts
+  that every register behind them keeps its value in a cycle in which the
+  design's enable is low, so the open gate acts as the real one. The mutant's
+  enable contains the design's.
+* Undefined constants read as 0 in both copies.
+* Only slot 9 carries the mutant, as in the check.
+
+The same term stuck at 0 changes the release of slot 9 and is the bad case.
+``make mutant-proof`` runs it first and passes only when its bounded run of 6
+cycles ends in a counterexample and its induction does not pass. The bad
+case fails at cycle 4 on the miter's output compare. The whole target takes
+about 13 minutes, 11 of them in the induction of the survivor, so it runs
+outside CI.
+
 Risks
 -----
 
