@@ -16,6 +16,7 @@ include tools/tools.mk
 -include mk/checks.mk
 -include mk/scan.mk
 -include mk/handoff.mk
+-include mk/proof.mk
 
 # SIGN-OFF
 .PHONY: help lock test signoff early
@@ -25,6 +26,7 @@ help:
 	@echo "make signoff   every stage from a clean checkout to GDS, then the whole sign-off"
 	@echo "make model     the protocol models (outside CI)"
 	@echo "make model-witness  the pipeline model copy that must reach a grant of FIFO 1"
+	@echo "make mutant-proof  the proof of the survivor that changes no output (outside CI)"
 
 lock:
 	signoff lock
@@ -35,7 +37,7 @@ test:
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/rcu/detail_place/rcu.def --out $(BUILD)/signoff/early
 
-signoff: route final handoff checks scan-check bench bench-four-state bench-four-state-case bench-wait-case
+signoff: route final handoff checks scan-check bench bench-four-state bench-four-state-case bench-wait-case mutant-proof
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcu
 
 # CONTINUOUS INTEGRATION
