@@ -210,9 +210,9 @@ again. The block cannot tell such a return from a new one, and it would be
 counted into a reloaded tile of the same slot and generation.
 
 The compute tile must keep the drain schedule of the *Ulundi-RCU interface*,
-section Drain port. A write waits behind the drain's reservations of its
-bank group, and only the gaps that the schedule leaves between reservations
-of one group bound that wait. The compute tile also drains only slots whose
+section Drain schedule, which allows at most two requests in a row to one
+bank group. A write waits behind the drain's reservations of its bank group,
+and only the gaps that the schedule leaves bound that wait, at 23 cycles. The compute tile also drains only slots whose
 release it has sampled, expects each row 8 cycles after its request, and
 sends no request for a slot after the one with ``drain_req_last`` until the
 slot is released again.

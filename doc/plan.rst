@@ -582,6 +582,13 @@ replay entries into the write-out register), where the same derates act on
 the tree below the branch point. The shorter SLVT tree took the hold buffers
 from 3,704 to 3,362.
 
+The flow's last repair keeps 14 ps of hold at FF on its own extraction of
+the routed wires. Sign-off extracts the wires again with another extractor,
+which reads the clock nets of the deepest gated subtrees up to 12.4 ps
+slower. With a margin of 8 ps three FIFO-entry endpoints below such subtrees
+missed hold at sign-off by up to 2.2 ps. The larger margin adds about 580
+hold buffers, 3,942 in all.
+
 Test
 ----
 

@@ -113,6 +113,6 @@ set clock_min_layer M4
 # stopped 1 to 2 ps short on the I3 loop.
 set eco_rounds 8
 set eco_setup_margin 20
-# Sign-off's extraction read FF hold 5 ps worse than this stage's, so hold
-# keeps 8 ps here.
-set eco_hold_margin 8
+# Sign-off's extraction reads FF hold up to 12.4 ps worse than this stage's,
+# on FIFO entries below the deepest gated subtrees, so hold keeps 14 ps here.
+set eco_hold_margin 14
