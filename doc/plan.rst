@@ -331,7 +331,7 @@ select (about 6,000) and the table read ports (about 4,000). Synthesis gives
 hardened partitions.
 
 The first estimate of 78,000 to 85,000 placed cells left out the port and
-hold buffers. The layout places about 103,600 cells, taps and fill not
+hold buffers. The layout places 104,094 cells, taps, fill and the SRAMs not
 counted:
 
 .. list-table::
@@ -340,17 +340,17 @@ counted:
    * - group
      - cells
    * - synthesized logic and flops, after resizing and remapping
-     - 74,988
+     - 74,972
    * - setup and design repair buffers
-     - 20,327
+     - 20,263
    * - port buffers
      - 2,252
    * - clock tree buffers and SRAM clock taps
      - 2,665
    * - hold buffers
-     - 3,362
+     - 3,942
    * - total
-     - 103,594
+     - 104,094
 
 The planned size is therefore about 104,000 placed cells. The sign-off size
 check counts synthesized cells and passes.
@@ -574,20 +574,21 @@ clock late (1.05). The input path must itself cover:
      - 22 to 53
 
 A port buffer and its wire give 15 to 20 ps at FF, so most of the 1,252
-inputs on ``clk`` get one or two hold buffers, 1,899 of the 3,362 in the
+inputs on ``clk`` get one or two hold buffers, 1,907 of the 3,942 in the
 layout. Clocking the input registers early would only move the same delay
 to the next stage, since ``i0_data`` is copied to ``i1_data`` with no logic
-between them. The other 1,463 hold buffers sit on short internal paths (FIFO and
-replay entries into the write-out register), where the same derates act on
-the tree below the branch point. The shorter SLVT tree took the hold buffers
-from 3,704 to 3,362.
+between them. The other 2,035 hold buffers sit on short internal paths (FIFO and
+replay entries into the write-out register, and the decoded entry into the
+FIFO entries behind their clock gates), where the same derates act on the
+tree below the branch point. At the same hold margin the shorter SLVT tree
+took the hold buffers from 3,704 to 3,362.
 
 The flow's last repair keeps 14 ps of hold at FF on its own extraction of
 the routed wires. Sign-off extracts the wires again with another extractor,
 which reads the clock nets of the deepest gated subtrees up to 12.4 ps
 slower. With a margin of 8 ps three FIFO-entry endpoints below such subtrees
-missed hold at sign-off by up to 2.2 ps. The larger margin adds about 580
-hold buffers, 3,942 in all.
+missed hold at sign-off by up to 2.2 ps. The larger margin adds 580 hold
+buffers.
 
 Test
 ----
