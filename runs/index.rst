@@ -7,9 +7,12 @@ the synthesized cells (14,914 um2 with scan flops) and the SRAMs
 (68,291 um2). After the freeze an RTL change needs a reason from a report, a
 review or a failing test, written in its commit.
 
-Each row is a run that decided something. Timing is at SS with 5% OCV and
-the constraints' uncertainty. Figures rest on the typical-only SRAM model
-where a path meets an SRAM, so those are estimates.
+Each row is a run that decided something. Rows of sign-off runs give setup
+WNS and hold WNS for each mode at SS, TT and FF from the sign-off report,
+with 5% OCV and the constraints' uncertainty. Rows of flow runs give the
+flow's own setup at SS and hold at FF after the ECO stage. Figures rest on
+the typical-only SRAM model where a path meets an SRAM, so those are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -47,9 +50,9 @@ where a path meets an SRAM, so those are estimates.
    * - *First routed layout and first whole sign-off run*
      - 40dcac1
      - sign-off (whole)
-     - +10.4
-     - 0
-     - +5.2
+     - func +10.4/+122.8/+163.2; shift +403.6/+498.9/+550.6 (SS/TT/FF)
+     - 0 everywhere
+     - func +15.4/+16.4/+5.2; shift +15.4/+16.4/+5.2 (SS/TT/FF)
      - 4 edges, 1 track each
      - 0
      - 99,069
@@ -57,9 +60,9 @@ where a path meets an SRAM, so those are estimates.
    * - *Strengthened grid and the reset bypass* (second run)
      - 176f77c
      - sign-off (stopped in DRC)
-     - met
-     - 0
-     - -2.1 (FF)
+     - func +11.4/+115.7/+156.5; shift +408.0/+500.6/+547.3 (SS/TT/FF)
+     - 0 everywhere (hold TNS -12.1 at FF)
+     - func +10.0/+5.4/-2.1; shift +10.0/+5.4/-2.1 (SS/TT/FF)
      - 63 edges
      - 0
      - 105,312
@@ -67,9 +70,9 @@ where a path meets an SRAM, so those are estimates.
    * - *Strengthened grid and the reset bypass* (partial run)
      - 24c09c8
      - sign-off (timing and logic only)
-     - -1.0
-     - -1.0
-     - met
+     - func -1.0/+125.1/+164.8; shift +415.3/+499.7/+544.0 (SS/TT/FF)
+     - func SS -1.0, else 0
+     - func +9.5/+10.8/+2.0; shift +9.5/+10.8/+2.0 (SS/TT/FF)
      - not recorded
      - 0
      - 106,390
@@ -77,9 +80,9 @@ where a path meets an SRAM, so those are estimates.
    * - *Final layout: whole sign-off run*
      - 1d53836
      - sign-off (whole)
-     - met
-     - 0
-     - met
+     - func +1.2/+125.6/+166.0; shift +415.3/+499.7/+544.0 (SS/TT/FF)
+     - 0 everywhere
+     - func +9.6/+11.4/+2.3; shift +9.6/+11.4/+2.3 (SS/TT/FF)
      - not recorded
      - 0
      - 106,484
@@ -103,4 +106,24 @@ where a path meets an SRAM, so those are estimates.
      - 54 edges
      - 0
      - 103,578
+     - 59.8%
+   * - *SLVT clock tree*: whole sign-off run, stopped (r07)
+     - 6cc7bbe
+     - sign-off (stopped after slack)
+     - not kept
+     - not kept
+     - FF -2.2 in func and shift (3 endpoints, -2.7 in all)
+     - 54 edges
+     - 0
+     - 103,578
+     - 59.8%
+   * - *FF hold margin*: whole sign-off run with the record (r08)
+     - fba6848
+     - sign-off (whole, all checks but record passed)
+     - func +14.3/+114.7/+153.6; shift +411.1/+500.6/+549.3 (SS/TT/FF)
+     - 0 everywhere
+     - func +23.5/+14.7/+4.7; shift +23.5/+14.7/+4.7 (SS/TT/FF)
+     - 54 edges
+     - 0
+     - 104,094
      - 59.8%

@@ -69,9 +69,10 @@ next whole run.
              g_port[5].u_ingress.data_pointer[5]; 1 of 50837 endpoints miss
 
 Hold now meets at every corner. The layout moved with the new cells, and one
-I3-loop endpoint misses setup by 1 ps: the reservation copies in the drain
-are clocked about 68 ps later than the ingress registers they feed. The ECO
-stage's setup margin was raised for the next layout.
+I3-loop endpoint misses setup by 1 ps. The reservation copies in the drain
+were read as clocked about 68 ps later than the ingress registers they feed,
+which the record of the SLVT clock tree later traced to the derates on a
+deep tree. The ECO stage's setup margin was raised for the next layout.
 
 Not run on this layout: DRC, LVS, IR drop, power, the function checks and
 the record.

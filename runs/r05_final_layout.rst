@@ -57,6 +57,8 @@ exceptions with ideal clocks.
 
 The flow's own extraction reads setup 6.2 ps short on one I3-loop endpoint,
 where sign-off meets it. The ECO stage's repair could not close that gap,
-because the drain's reservation copies are clocked about 68 ps after the
-ingress registers that they feed. The row ``flow_wns_ss`` in the pending list
-keeps CI's flow check honest about it.
+because the drain's reservation copies were read as clocked about 68 ps
+after the ingress registers that they feed. The record of the SLVT clock
+tree shows that the two were balanced and that the gap was the 5% derate on
+the late and the early clock of a deep tree. The row ``flow_wns_ss`` in the
+pending list kept CI's flow check honest about it.

@@ -1,0 +1,75 @@
+Ulundi-RCU release notes
+========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the RCU as one flat hard block on ASAP7 with the routing
+stack cut to M1 to M7, closed at 1.4 GHz.
+
+Contents
+~~~~~~~~
+
+* RTL in Verilog (``rtl/``), with the SRAMs, clock gates and synchronizers
+  behind wrappers, at ``NUM_BANKS`` = 16.
+* The self-checking testbench with its reference model (``tb/``) and
+  thirteen runs, the two protocol models (``model/``), and the proof of the
+  one surviving mutant.
+* Constraints for the functional and scan-shift modes (``constraints/``).
+* The flow from the seven-layer technology set-up to GDS (``flow/``,
+  ``mk/``, ``tools/``), with its ECO stage and checks.
+* The sign-off configuration with the locked limits (``signoff/``).
+* The hand-off views, built by ``make handoff`` into ``build/rcu``: routed
+  database and GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF at
+  each corner, SDC for func and shift, the grid track-share report and the
+  static drop report. The *Ulundi-RCU integration notes*, section Hand-off
+  views, lists them.
+
+Figures
+~~~~~~~
+
+From the whole sign-off run on the layout of commit fba6848:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup WNS at SS, func and shift
+     - +14.3 ps, +411.1 ps
+   * - hold WNS at FF, func and shift
+     - +4.7 ps, +4.7 ps
+   * - static IR drop, VDD and VSS, 2.0 mW per SRAM
+     - 2.54%, 2.80% (estimate)
+   * - power at TT in the workload run
+     - 168.5 mW, 94.9 mW of it in the SRAMs (estimate)
+   * - grid track share, M5, M6 and M7
+     - 17.8%, 19.7%, 28.0%
+   * - SLVT share
+     - 17.9%
+   * - placed cells, hold buffers
+     - 104,094, 3,942
+   * - die
+     - 367.632 x 185.760 um (68,291 um2)
+   * - intake, drain, drain latency
+     - 5.106 and 5.061 beats per cycle, 8 cycles
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* ``fakeram_256x128`` has a typical-only Liberty and no GDS. Every path
+  through an SRAM, and the power and IR figures, are estimates. The SRAMs
+  are empty cells in the GDS and black boxes in DRC and LVS.
+* The block's hold at FF is 4.7 ps at sign-off. The flow's extraction reads
+  gated clock subtrees faster than sign-off's, so the ECO stage keeps 14 ps
+  of hold margin.
+* Writes are bounded at 23 cycles only while the compute tile keeps the
+  drain schedule (at most two requests in a row to one bank group). The
+  pipeline model checks the bound at 2 ports, the bench at 8.
+* The inputs assume a minimum delay of 0 from the mean clock arrival at the
+  block's registers. The Liberty models, timed from the pins, therefore show
+  hold requirements of about the tree's insertion delay, and the chip must
+  time the block with propagated clocks.
+* The mutants check still names survivor 111, which the project's proof
+  (``make mutant-proof``) shows to change no output.
+* Power is taken without glitches, from a simulation without cell delays.

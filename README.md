@@ -12,95 +12,105 @@ stack cut to M1 to M7, at 1.4 GHz.
 
 ![layout](doc/layout.png)
 
-## Targets and results
-
-Figures come from the runs recorded in [runs/index.rst](runs/index.rst). The
-final layout is that of commit 1d53836, judged by the whole sign-off run r05
-with the constraints of commit 0d1ff73; figures of earlier layouts are marked
-with their commit. The block is **not signed off**: no run
-has given SIGNOFF PASS.
-
-| target (the specification's) | limit | measured | source |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | setup slack >= 0 | met in both modes at SS, TT and FF (1d53836) | sign-off run r05 |
-| hold at SS and FF | slack >= 0 | met in both modes at SS, TT and FF (1d53836) | sign-off run r05 |
-| intake | >= 5.0 beats per cycle | 5.106 | bench `+test=workload` |
-| drain rate | >= 5.0 beats per cycle | 5.061 | bench `+test=workload` |
-| drain latency | <= 9 cycles | 8 | every bench run that drains |
-| SLVT share | <= 32% of cells | 15.1% (1d53836) | `scripts/slvt_share.tcl` on the final DEF |
-| static IR drop per rail, 2.0 mW per SRAM | <= 3% | VDD 2.58%, VSS 2.71% (1d53836); 3.95% on the first grid | sign-off runs r03, r05 |
-| grid track share M5, M6, M7 | <= 20%, 20%, 30% | 17.8%, 19.7%, 28.0% (1d53836) | `scripts/grid_share.tcl` on the final DEF |
-| geometry above M7 | none | none (routing check with top layer M7) | sign-off `routing` |
-| DRC, LVS | kit decks unmodified | DRC and LVS pass (1d53836) | sign-off run r05, `drc` and `lvs` |
-| placed cells | about 85,000 | 106,484 placed, 77,832 synthesized (1d53836) | flow report after the ECO stage |
-
-
 ## Status
+
+The block is **not yet signed off**. The whole sign-off run with `--record` on
+the layout of commit fba6848 passed every check except `record`, which
+failed only because the pending row for the missing record file no longer
+covered a failure (record [r08](runs/r08_signoff_record.rst)). The row is
+removed, `runs/signoff.csv` is committed and the pending list is empty. The
+release run (`make signoff SIGNOFF_FLAGS=--release` from a fresh clone) is
+the run that must end in SIGNOFF PASS, and it had not ended when these
+figures were written.
 
 Closed:
 
-- The full RTL at `NUM_BANKS` = 16 passes its twelve bench runs, with 100% of
-  lines and 99.4% of branches covered and the mutant bars met. RTL is frozen
-  at commit efe3f24; later RTL changes need a reason from a report, a review
-  or a failing test.
-- The outline is frozen at 56% utilization of the synthesized cells and the
-  SRAMs: core 365.472 x 183.600 um, die 367.632 x 185.760 um (68,291 um2),
-  from 14,914 um2 of cells (scan flops counted) and 22,472 um2 of SRAM.
-- The protocol models find no error (`make model`).
-- The flow routes the full block with no router violation, and the layout
-  passes placement, grid, routing, antenna, equivalence, RTL match, gate-level
-  simulation, crossings, structure, electrical, power and IR checks in the
-  runs above. The project's own checks pass: floorplan, grid track share,
-  SLVT share, scan shift through all 17 chains, and the four-state run.
+- RTL at `NUM_BANKS` = 16, frozen at commit efe3f24, with thirteen bench
+  runs, 100% of lines and branches covered, every mutant caught but one, and
+  that one proved to change no output (`make mutant-proof`).
+- The two protocol models find no error, and the pipeline model reaches a
+  grant of FIFO 1 (`make model-witness`).
+- The drain schedule that the compute tile must keep (at most two requests
+  in a row to one bank group) bounds a write's wait at 23 cycles, which the
+  bench measures and asserts (the *Ulundi-RCU interface*, section Drain
+  schedule).
+- Setup and hold in both modes at SS, TT and FF, IR drop, DRC, LVS,
+  routing, crossings, clocks, constraints and exceptions pass at sign-off.
+  The flow's own setup at SS after the ECO stage is +4.8 ps, and CI's flow
+  passes through detailed routing with no pending slack.
+- The hand-off views are built and read back by `make handoff`.
 
-Open (items that the sign-off command judges stand with their figure in
-[signoff/pending](signoff/pending)):
+Open and weak points:
 
-- The whole run r05 on the final layout passed 23 checks, DRC, LVS, IR,
-  slack and mutants among them, with no failure, but its timing audits
-  (clocks, sdc, constrained, exceptions), goals and record had not reported
-  after 95 minutes and the run was not completed. On this layout sdc,
-  constrained and exceptions passed only in the early run (ideal clocks), and
-  clocks passed on the first layout (r03). `runs/signoff.csv`, which the
-  record check reads, is not written yet, so the next whole run needs
-  `--record`.
+- Every path through an SRAM, and the power and IR figures, rest on the
+  typical-only view of `fakeram_256x128` and are estimates.
+- The port register skew at SS is 35.5 ps against a bar of 35.7 ps, the
+  closest margin of the run. FF hold is 4.7 ps.
+- The flow's extraction reads gated clock subtrees up to 12 ps faster than
+  sign-off's, so the ECO stage keeps 14 ps of hold margin (record
+  [r07](runs/r07_hold_margin.rst)).
+- The pipeline model checks the write-wait bound at 2 ports only, and the
+  bench at 8.
+- The placed count, 104,094, is above the first plan of 85,000, as the plan
+  now explains.
 
-- The flow's own extraction reads setup 6.2 ps short on the final layout,
-  about 5 ps worse than sign-off's, which meets it. The reservation copies in
-  the drain are clocked about 68 ps after the ingress registers that they
-  feed, which leaves the I3 loop with little margin.
-- Two mutants survive (in `rcu_regs` and `rcu_complete`); both are believed
-  to change no output, but no proof was run.
-- The pipeline model never grants FIFO 1, and writes to a bank group can wait
-  without bound while the compute tile reserves that group in every cycle;
-  the interface leaves the drain schedule to the compute tile.
-- The block places about 106,500 cells against the planned 85,000: about
-  6,200 hold buffers (half of them on input paths, whose minimum delay counts
-  from the early clock) and the repair and port buffers come on top of the
-  77,832 synthesized cells. The size check passes.
-- SRAM timing rests on the typical-only view of `fakeram_256x128`, so every
-  figure through an SRAM is an estimate.
+## Targets and results
+
+Every figure below comes from the layout of commit fba6848 (RTL frozen at
+efe3f24), judged by the whole sign-off run recorded in
+[runs/r08_signoff_record.rst](runs/r08_signoff_record.rst), unless its source
+says otherwise. Figures on paths through an SRAM rest on the typical-only
+view of `fakeram_256x128` and are estimates, and so are power and IR drop,
+which take the SRAM power as 2.0 mW a macro.
+
+| target (the specification's) | limit | measured | source |
+|---|---|---|---|
+| setup at SS, 0.63 V, 100 C, 5% OCV, 714 ps | slack >= 0 | func +14.3 ps, shift +411.1 ps (TNS 0); TT func +114.7 ps | sign-off `slack` |
+| hold at SS and FF | slack >= 0 | FF func +4.7 ps, shift +4.7 ps; SS +23.5 ps; TT +14.7 ps (TNS 0) | sign-off `slack` |
+| intake | >= 5.0 beats per cycle | 5.106 | bench `+test=workload` |
+| drain rate | >= 5.0 beats per cycle | 5.061 | bench `+test=workload` |
+| drain latency, request to row data | <= 9 cycles | 8 | every bench run that drains |
+| SLVT share | <= 32% of cells | 17.9% | `make check-slvt` on the final DEF |
+| static IR drop per rail, 2.0 mW per SRAM | <= 3% | VDD 2.54%, VSS 2.80%, with the SRAMs at their Liberty power (5.9 mW each) (estimate) | sign-off `ir`; `make ir-report` |
+| grid track share M5, M6, M7 | <= 20%, 20%, 30% | 17.8%, 19.7%, 28.0% | `make grid-report` |
+| geometry above M7 | none | none | sign-off `routing` (top layer M7), `make views-check` |
+| DRC, LVS with the kit's decks unmodified | clean | pass | sign-off `drc`, `lvs` |
+| die area (outline frozen at RTL freeze) | <= 68,300 um2 | 68,291 um2 (367.632 x 185.760 um) | sign-off `goals` |
+| pins | M4 west and east, M5 north | 2,277 on M4, 128 on M5 | `make check-floorplan`, hand-off LEF |
+| placed cells | about 85,000 planned | 104,094 (77,777 synthesized) | flow report after the ECO stage |
+
+The placed count is over the first plan because port and hold buffers were
+left out of it. The plan now derives about 104,000 (the *Ulundi-RCU plan*,
+section Flops and cells): 74,972 synthesized cells after resizing, 20,263
+repair, 2,252 port, 2,665 clock and 3,942 hold buffers. Hold buffers on the
+inputs follow from the zero minimum input delay that the block assumes at
+its ports (section Clock tree and hold).
 
 ## Build
 
 The tools are the installed synthesis, layout, simulation and equivalence
 tools named in [tools/README.rst](tools/README.rst), the open tools of the
-machine (OpenROAD, KLayout, Verilator, rumur), and the sign-off command
-`signoff`, which judges the block. Only its verdict SIGNOFF PASS signs the
-block off.
+machine (OpenROAD, OpenSTA, KLayout, Verilator, Yosys with SBY, rumur), and
+the sign-off command `signoff`, which judges the block. Only its verdict
+SIGNOFF PASS signs the block off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage through the sign-off command, then the flow at full size through detailed routing with its checks, the early sign-off and equivalence |
+| `make ci` | the test command: lock, design, bench, mutants and coverage through the sign-off command, the checks' bad cases, then the flow at full size through detailed routing with its checks, the early sign-off and equivalence |
 | `make test` | lock, design, bench, mutants and coverage only |
-| `make bench` | the twelve bench runs in the simulator |
-| `make model` | the two protocol models (outside CI) |
+| `make bench` | the thirteen bench runs in the simulator |
+| `make model`, `make model-witness` | the two protocol models, and the copy that must reach a grant of FIFO 1 (outside CI) |
+| `make mutant-proof` | the proof that the one surviving mutant changes no output (outside CI, about 13 minutes) |
 | `make tech` | the seven-layer technology derived from the installed kit |
-| `make synth floorplan place cts route final views` | the flow by stage, each with its saved database |
-| `make signoff` | every stage to GDS and the views, the project's checks, and the whole sign-off run |
+| `make synth floorplan place cts route final` | the flow by stage, each with its saved database |
+| `make handoff` | the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode), the grid and drop reports, and the read-back of every view |
+| `make signoff` | every stage to GDS, the hand-off views, the project's checks, and the whole sign-off run |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files, and a stage reruns when the content of its inputs changes.
+Layout stages pin eight threads (`LAYOUT_THREADS`), which enters their
+stamps. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
+`SIGNOFF_FLAGS=--release` applies the release bars.
 
 ## Documents
 
@@ -108,8 +118,12 @@ committed files, and a stage reruns when the content of its inputs changes.
   floorplan, clocking and derived sizes
 - [doc/interface.rst](doc/interface.rst): ports, registers and every rule
   seen at them
-- [doc/integration.rst](doc/integration.rst): notes for chip integration
+- [doc/integration.rst](doc/integration.rst): notes for chip integration and
+  the hand-off views
+- [doc/release_notes.rst](doc/release_notes.rst): contents, figures and known
+  limitations of the release
 - [doc/design_review.rst](doc/design_review.rst): the review table
 - [doc/models.rst](doc/models.rst): the protocol models
 - [runs/index.rst](runs/index.rst): the runs that decided something
-- [signoff/pending](signoff/pending): the open sign-off items
+- [signoff/pending](signoff/pending): the open sign-off items (empty when
+  nothing is open)
