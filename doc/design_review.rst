@@ -6,7 +6,8 @@ row below is a fault that was shown with a concrete case worked through the
 plan, together with the fix that went into the plan and the
 *Ulundi-RCU interface*, and the bench run, assertion, model or flow run that
 covers it. Rows 12 to 15 come from a later reading of the same plan and were
-fixed in the same way.
+fixed in the same way. Rows 16 and 17 come from the closure of the
+routed block and changed the interface and the plan.
 
 Bench runs are named by their plusarg (``+test=NAME``). The message model and
 the pipeline model are the two Murphi models run by ``make model``, described
@@ -184,6 +185,29 @@ in the *Ulundi-RCU protocol models*.
        bench check that no credit pulse is sampled before c16 after every
        reset, message model (senders leave their credit reset one by one)
 
+   * - 16
+     - The compute tile requested rows of one bank group in every cycle.
+       The drain goes first, so a write to that group waited for as long as
+       the run lasted, and the pipeline model's bound held only for a limit
+       on the drain's runs that the interface did not state.
+     - medium
+     - The interface states a drain schedule of at most two requests in a
+       row to one bank group, which still reaches 5.33 beats per cycle, and
+       a wait bound of P·R + P − 1 = 23 cycles at 8 ports.
+     - ``+test=drain_schedule`` (drain at the limit of the schedule, all
+       ports on one bank, bench assertion on the 23-cycle wait),
+       ``make bench-wait-case`` (runs of three must fail it), pipeline model
+       at 2 ports
+   * - 17
+     - The estimate of 78,000 to 85,000 placed cells left out the port and
+       hold buffers. The routed block places 104,094 cells, with 3,942 hold
+       buffers, about half on the inputs, whose minimum delay is 0 from the
+       mean clock arrival.
+     - low
+     - The plan gives the placed cells by group and derives the hold delay
+       that every input needs. The size stays under the sign-off limit.
+     - flow report after the ECO stage, sign-off ``size``
+
 Checked without a fault
 -----------------------
 
@@ -197,7 +221,6 @@ The same reading found no fault in the following:
 * the crossbar cycle (410 to 450 ps), the read paths (300 and 515 ps) and
   the port budgets at SS, which rest on the typical-only SRAM model and are
   estimates
-* the flop and placed-cell estimates (see the *Ulundi-RCU plan*, section
-  Flops and cells)
+* the flop estimate (see the *Ulundi-RCU plan*, section Flops and cells)
 * a static drop of 9 to 16 mV against 21 mV with the logic spread evenly, an
   estimate until the drop analysis of the routed block
