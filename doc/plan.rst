@@ -535,8 +535,9 @@ pseudo-channel per cycle at 1.4 GHz matches a 5.6 Gb/s pin rate.
   tapped early from the register tree. The SRAM hold time is 50 ps at every
   corner against about 22 ps of clock to output at FF, so with the 8 ps
   uncertainty the lead must be about 36 ps. A lead of 35 ps left the inputs
-  10 ps short in the first layouts, so the tree aims at 45 ps at FF (44 to
-  55 ps measured, 66 to 87 ps at SS), and hold repair covers the rest.
+  10 ps short in the first layouts, so the tree aims at 45 ps at FF (38 to
+  70 ps measured on the final layout, 52 to 98 ps at SS), and hold repair
+  covers the rest.
 * Port registers sit near the pins and are clocked near the mean arrival of
   the tree.
 

@@ -131,6 +131,9 @@ Other figures
      - 1.644 m, 1,548,911
    * - synthesized cells (sign-off's count)
      - 77,761
+   * - SRAM clock lead over the SRAM input registers, FF and SS (flow's
+       report after the ECO stage)
+     - 38 to 70 ps, 52 to 98 ps
 
 The drop check takes each SRAM's power from its Liberty model, 5.9 mW a
 macro in the workload, which is more than the 2.0 mW of the specification,
