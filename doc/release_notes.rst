@@ -5,7 +5,10 @@ Release 1.0
 -----------
 
 Release 1.0 is the RCU as one flat hard block on ASAP7 with the routing
-stack cut to M1 to M7, closed at 1.4 GHz.
+stack cut to M1 to M7, closed at 1.4 GHz. Its layout is that of commit
+fba6848. The release run on commit 751cd8a, made from a fresh clone with an
+empty build folder, ended in SIGNOFF PASS with the release bars and
+reproduced the figures of the record run within 2%.
 
 Contents
 ~~~~~~~~
@@ -28,7 +31,7 @@ Contents
 Figures
 ~~~~~~~
 
-From the whole sign-off run on the layout of commit fba6848:
+From the release run on the layout of commit fba6848:
 
 .. list-table::
    :header-rows: 1

@@ -127,3 +127,13 @@ estimates.
      - 0
      - 104,094
      - 59.8%
+   * - *Release run from a fresh clone* (r09)
+     - 751cd8a
+     - sign-off (whole, ``--release``), SIGNOFF PASS
+     - func +14.3/+114.7/+153.6; shift +411.1/+500.6/+549.3 (SS/TT/FF)
+     - 0 everywhere
+     - func +23.5/+14.7/+4.7; shift +23.5/+14.7/+4.7 (SS/TT/FF)
+     - 54 edges
+     - 0
+     - 104,094
+     - 59.8%

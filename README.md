@@ -14,14 +14,14 @@ stack cut to M1 to M7, at 1.4 GHz.
 
 ## Status
 
-The block is **not yet signed off**. The whole sign-off run with `--record` on
-the layout of commit fba6848 passed every check except `record`, which
-failed only because the pending row for the missing record file no longer
-covered a failure (record [r08](runs/r08_signoff_record.rst)). The row is
-removed, `runs/signoff.csv` is committed and the pending list is empty. The
-release run (`make signoff SIGNOFF_FLAGS=--release` from a fresh clone) is
-the run that must end in SIGNOFF PASS, and it had not ended when these
-figures were written.
+**Release 1.0, signed off.** The release run (`make signoff
+SIGNOFF_FLAGS=--release`, with the release bars) ended in **SIGNOFF PASS**
+on commit 751cd8a, in a fresh clone whose `build/` started empty, and its
+record check found every main figure within 2% of `runs/signoff.csv`, so it
+reproduced the figures of the record run (records
+[r08](runs/r08_signoff_record.rst) and [r09](runs/r09_release.rst)). The
+layout is that of commit fba6848; later commits change documents and
+records only. The pending list is empty.
 
 Closed:
 
@@ -34,8 +34,9 @@ Closed:
   in a row to one bank group) bounds a write's wait at 23 cycles, which the
   bench measures and asserts (the *Ulundi-RCU interface*, section Drain
   schedule).
-- Setup and hold in both modes at SS, TT and FF, IR drop, DRC, LVS,
-  routing, crossings, clocks, constraints and exceptions pass at sign-off.
+- Every check of the sign-off command passes, among them setup and hold in
+  both modes at SS, TT and FF, IR drop, DRC, LVS, routing, crossings,
+  clocks, constraints, exceptions, goals and record.
   The flow's own setup at SS after the ECO stage is +4.8 ps, and CI's flow
   passes through detailed routing with no pending slack.
 - The hand-off views are built and read back by `make handoff`.
@@ -57,9 +58,10 @@ Open and weak points:
 ## Targets and results
 
 Every figure below comes from the layout of commit fba6848 (RTL frozen at
-efe3f24), judged by the whole sign-off run recorded in
-[runs/r08_signoff_record.rst](runs/r08_signoff_record.rst), unless its source
-says otherwise. Figures on paths through an SRAM rest on the typical-only
+efe3f24), judged by the release run of commit 751cd8a
+([runs/r09_release.rst](runs/r09_release.rst)), which gave the same figures
+as the record run ([runs/r08_signoff_record.rst](runs/r08_signoff_record.rst)),
+unless its source says otherwise. Figures on paths through an SRAM rest on the typical-only
 view of `fakeram_256x128` and are estimates, and so are power and IR drop,
 which take the SRAM power as 2.0 mW a macro.
 
