@@ -139,11 +139,11 @@ foreach net [$block getNets] {
 if {$unrouted} {
     fail "$unrouted signal nets have no wire"
 }
-set faults [check_wiring]
+set faults [count_wiring_faults]
 if {$faults} {
     fail "$faults wiring faults (opens, dead ends or rings)"
 }
-detailed_route -check_only -output_drc $reports/check_drc.rpt -verbose 0
+check_route_rules $reports/check_drc.rpt
 set markers 0
 if {[file exists $reports/check_drc.rpt]} {
     set file [open $reports/check_drc.rpt]
@@ -155,7 +155,7 @@ dict set figures flow_router_drc $markers
 # SLACK
 # Setup and hold at both corners on extracted wires.
 proc corner_slack {corner side} {
-    with_output_to_variable text { report_checks -path_delay $side -scene $corner -group_path_count 1 -format end }
+    with_output_to_variable text { report_checks -path_delay $side -scenes $corner -group_path_count 1 -format end }
     set worst 1e9
     foreach {all slack} [regexp -all -inline -line {(-?[\d.]+) \((?:MET|VIOLATED)\)\s*$} $text] {
         set worst [expr {min($worst, $slack)}]

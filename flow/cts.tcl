@@ -23,9 +23,8 @@ foreach inst [$block getInsts] {
 
 # TREE
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -max_skew $cts_max_skew
+build_clock_tree $cts_max_skew -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 
 # Port budgets count from the mean arrival at the registers once the tree is
 # built, so the constraints are read again.
@@ -62,7 +61,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 # The delay cells serve hold alone, so they are freed for this repair only.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_hold_misses $hold_margin
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose -report_file_name $reports/cts_placement.rpt

@@ -9,22 +9,17 @@ source $::env(FLOW_SCRIPTS)/report.tcl
 # placed again ahead of the router's last pass.
 remove_fillers
 unset_dont_use $hold_cells
-repair_routed_timing -rounds $eco_rounds -more_rounds -all_gains \
-    -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -extract_args [list -ext_model_file $tech_rcx] -hold_args -hold_missed_only \
-    -route_args [list -bottom_routing_layer $route_min_layer -top_routing_layer $route_max_layer \
-        -droute_time_limit $route_time_limit]
+repair_routed_block $eco_rounds $eco_setup_margin $eco_hold_margin $tech_rcx \
+    $route_min_layer $route_max_layer $route_time_limit
 set_dont_use $hold_cells
 
 # FILL AND LAST ROUTE
 filler_placement $fill_masters
 global_connect
 check_placement -verbose -report_file_name $reports/eco_placement.rpt
-detailed_route -output_drc $reports/eco_drc.rpt \
-    -bottom_routing_layer $route_min_layer -top_routing_layer $route_max_layer \
-    -droute_time_limit $route_time_limit -verbose 1
+route_details $reports/eco_drc.rpt $route_min_layer $route_max_layer $route_time_limit
 check_antennas -report_file $reports/eco_antennas.rpt
-set faults [check_wiring]
+set faults [count_wiring_faults]
 
 # The database is saved before extraction, which drops the router's patches.
 save_stage

@@ -1,4 +1,5 @@
 source $::env(FLOW_SETTINGS)
+source $::env(FLOW_STEPS)
 set_thread_count $::env(FLOW_THREADS)
 set reports $::env(FLOW_REPORTS)
 file mkdir $reports
@@ -49,7 +50,7 @@ proc price_wires {} {
     switch $::wires {
         placement { estimate_parasitics -placement }
         global { estimate_parasitics -global_routing }
-        extracted { extract_parasitics -ext_model_file $::tech_rcx -for_timing }
+        extracted { extract_wires $::tech_rcx }
     }
 }
 

@@ -11,11 +11,9 @@ global_connect
 check_placement -verbose -report_file_name $reports/route_detail_placement.rpt
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/route_detail_drc.rpt \
-    -bottom_routing_layer $route_min_layer -top_routing_layer $route_max_layer \
-    -droute_time_limit $route_time_limit -verbose 1
+route_details $reports/route_detail_drc.rpt $route_min_layer $route_max_layer $route_time_limit
 check_antennas -report_file $reports/route_detail_antennas.rpt
-set faults [check_wiring]
+set faults [count_wiring_faults]
 
 # The database is saved before extraction, which drops the router's patches.
 save_stage

@@ -13,7 +13,7 @@ price_wires
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_hold_misses $hold_margin
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose -report_file_name $reports/route_global_placement.rpt

@@ -30,7 +30,7 @@ if {$constraints_only} {
 } else {
 
     # TIMING MODEL AND PARASITICS
-    write_timing_model -corner $session -library_name rcu_$session -cell_name $::env(FLOW_TOP) $views/rcu_$session.lib
+    write_timing_model -scene $session -library_name rcu_$session -cell_name $::env(FLOW_TOP) $views/rcu_$session.lib
     write_spef $views/rcu_$session.spef
 
     # ABSTRACT AND NETLIST

@@ -8,7 +8,7 @@ STAGE_TIMEOUT ?= 7200
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/open.tcl flow/report.tcl
+FLOW_COMMON := flow/open.tcl flow/report.tcl $(LAYOUT_STEPS)
 
 # CONTENT STAMPS
 # A stage's stamp is named by a hash of its scripts, the settings of its part
@@ -25,7 +25,7 @@ synth_STAMP := $(FLOW_RUN)/synth/stamp.$(synth_HASH)
 synth_NETLIST := $(FLOW_RUN)/synth/$(FLOW_TOP).v
 
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) TECH_DIR=$(abspath $(TECH_DIR)) \
-    FLOW_SETTINGS=$(abspath flow/settings.tcl) FLOW_SCRIPTS=$(abspath flow) \
+    FLOW_SETTINGS=$(abspath flow/settings.tcl) FLOW_SCRIPTS=$(abspath flow) FLOW_STEPS=$(abspath $(LAYOUT_STEPS)) \
     FLOW_TOP=$(FLOW_TOP) FLOW_SDC="$(abspath $(FLOW_SDC))" FLOW_THREADS=$(LAYOUT_THREADS)
 
 # SYNTHESIS
