@@ -137,3 +137,13 @@ estimates.
      - 0
      - 104,094
      - 59.8%
+   * - *Layout steps moved behind procs* (r10)
+     - 5ec5213
+     - flow to views and flow check; final DEF MD5 equal to release 1.0
+     - flow SS +4.75
+     - 0
+     - flow FF +13.21
+     - 54 edges
+     - 0
+     - 104,094
+     - 59.8%
