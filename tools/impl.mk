@@ -10,7 +10,9 @@ SYNTH_RUN = env SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNT
 
 # LAYOUT
 # laypnr runs the stage scripts of flow/, which keep to OpenROAD's commands.
-LAYOUT_THREADS ?= 8
+# The layout of record was made at 5 threads, and the same count repeats it
+# exactly.
+LAYOUT_THREADS ?= 5
 LAYOUT_VERSION := $(shell $(PNR) -version 2>/dev/null | head -1)
 LAYOUT_RUN = $(PNR) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 
