@@ -58,7 +58,7 @@ close $report
 estimate_parasitics -placement
 report_clock_arrivals $reports/cts_sram_clocks_before_repair.rpt
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin
 # The delay cells serve hold alone, so they are freed for this repair only.
 unset_dont_use $hold_cells
 repair_hold_misses $hold_margin

@@ -11,7 +11,7 @@ global_route -congestion_report_file $reports/route_global_congestion.rpt -verbo
 set wires global
 price_wires
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_hold_misses $hold_margin
 set_dont_use $hold_cells

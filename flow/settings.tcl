@@ -73,6 +73,14 @@ set pin_corner_clear 2.0
 set place_density 0.62
 set place_pad 1
 
+# PORT BUFFERS
+# The buffers of the ports with a budget on clk or pclk become delay cells.
+# drain_req_* inputs have the tightest budget (250 ps) and keep plain
+# buffers, and the scan ports are timed against the tester alone.
+set input_delay_ports {in_* desc_* apb_*}
+set output_delay_ports {in_* desc_* drain_* release_* apb_*}
+set port_delay_cell HB4xp67_ASAP7_75t_L
+
 # CLOCK TREE
 # Times are in ps, the unit of the cell libraries.
 set cts_wire_layer M5

@@ -60,7 +60,7 @@ $(eval $(call layout_stage,grid,pdn,floorplan,scripts/feed_lattice.tcl scripts/p
 $(eval $(call layout_stage,scan_swap,scan_swap,grid,,))
 $(eval $(call layout_stage,place,place,scan_swap,flow/pins.tcl,$(call settings_hash,PLACEMENT)))
 $(eval $(call layout_stage,scan_stitch,scan_stitch,place,flow/scan_chains.tcl,))
-$(eval $(call layout_stage,detail_place,detail_place,scan_stitch,,))
+$(eval $(call layout_stage,detail_place,detail_place,scan_stitch,,$(call settings_hash,PORT BUFFERS)))
 $(eval $(call layout_stage,cts,cts,detail_place,flow/clock_tree.tcl flow/scan_chains.tcl,$(call settings_hash,CLOCK TREE)))
 $(eval $(call layout_stage,route_global,route_global,cts,,$(call settings_hash,ROUTING)))
 $(eval $(call layout_stage,route_detail,route_detail,route_global,,))
