@@ -20,6 +20,7 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
 source $::env(FLOW_SCRIPTS)/open.tcl
 source $::env(FLOW_SCRIPTS)/report.tcl
 source $::env(FLOW_SCRIPTS)/clock_tree.tcl
+source $::env(FLOW_SCRIPTS)/port_buffers.tcl
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename $query ""
     rename ::checked_$query $query
@@ -125,6 +126,12 @@ foreach net [$block getNets] {
     if {[catch {check_power_grid -net [$net getName]} message]} {
         fail "supply [$net getName]: $message"
     }
+}
+
+# PORT BUFFERS
+set bare [ports_without_buffer]
+if {[llength $bare]} {
+    fail "[llength $bare] ports meet logic with no buffer between: [lrange $bare 0 4]"
 }
 
 # ROUTING

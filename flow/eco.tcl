@@ -3,6 +3,7 @@ set clock_tree_built 1
 set wires extracted
 source $::env(FLOW_SCRIPTS)/open.tcl
 source $::env(FLOW_SCRIPTS)/report.tcl
+source $::env(FLOW_SCRIPTS)/port_buffers.tcl
 
 # REPAIR ON EXTRACTED WIRES
 # The fill leaves the repairs no room, so it is taken out for the rounds and
@@ -12,6 +13,51 @@ unset_dont_use $hold_cells
 repair_routed_block $eco_rounds $eco_setup_margin $eco_hold_margin $tech_rcx \
     $route_min_layer $route_max_layer $route_time_limit
 set_dont_use $hold_cells
+
+# PORT BUFFERS
+# Buffer removal in the setup repairs may take out a port's own buffer where
+# it gains no setup. Such a port gets a buffer again next to its pin, and
+# only the new cells move in legalization.
+set block [ord::get_db_block]
+set bare [ports_without_buffer]
+if {[llength $bare]} {
+    global_route -start_incremental
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend placed $inst
+        }
+    }
+    # The buffer takes the port alone, and the logic stays on the old net.
+    set master [[ord::get_db] findMaster $port_buffer_cell]
+    set index 0
+    foreach name $bare {
+        set bterm [$block findBTerm $name]
+        set net [$bterm getNet]
+        odb::dbWire_destroy [$net getWire]
+        set buffer [odb::dbInst_create $block $master port_buffer_eco$index]
+        set port_net [odb::dbNet_create $block port_net_eco$index]
+        $bterm connect $port_net
+        if {[$bterm getIoType] eq "INPUT"} {
+            [$buffer findITerm A] connect $port_net
+            [$buffer findITerm Y] connect $net
+        } else {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $port_net
+        }
+        set box [$bterm getBBox]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+        incr index
+    }
+    detailed_placement
+    foreach inst $placed {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+}
+puts "port buffers put back: [llength $bare] ([join $bare { }])"
 
 # FILL AND LAST ROUTE
 filler_placement $fill_masters

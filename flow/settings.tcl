@@ -124,3 +124,6 @@ set eco_setup_margin 20
 # Sign-off's extraction reads FF hold up to 12.4 ps worse than this stage's,
 # on FIFO entries below the deepest gated subtrees, so hold keeps 14 ps here.
 set eco_hold_margin 14
+# Ports that lost their buffer in the repairs get this one again.
+set port_buffer_cell BUFx3_ASAP7_75t_SL
+set unbuffered_ports {clk pclk test_mode}

@@ -64,7 +64,7 @@ $(eval $(call layout_stage,detail_place,detail_place,scan_stitch,,$(call setting
 $(eval $(call layout_stage,cts,cts,detail_place,flow/clock_tree.tcl flow/scan_chains.tcl,$(call settings_hash,CLOCK TREE)))
 $(eval $(call layout_stage,route_global,route_global,cts,,$(call settings_hash,ROUTING)))
 $(eval $(call layout_stage,route_detail,route_detail,route_global,,))
-$(eval $(call layout_stage,eco,eco,route_detail,,$(call settings_hash,ECO)))
+$(eval $(call layout_stage,eco,eco,route_detail,flow/port_buffers.tcl,$(call settings_hash,ECO)))
 $(eval $(call layout_stage,final,finish,eco,flow/stream_gds.py,))
 
 # TARGETS
