@@ -1,4 +1,5 @@
 # SEVEN-LAYER TECHNOLOGY
+FLOW_HOME ?= /opt/orfs/flow
 TECH_KIT ?= $(FLOW_HOME)/platforms/asap7
 TECH_DIR ?= build/tech
 
