@@ -176,6 +176,11 @@ on an input that changes right at the reference edge, and it holds every
 output for the 8 ps of hold uncertainty after that edge. Any further hold
 that a receiver needs must come from the chip's own wiring or buffers.
 
+Every port on a budget, but ``drain_req_*``, meets the delay cell HB4xp67
+at its pin in place of a plain buffer, so that the block covers its own
+hold from the reference edge. The pin capacitance and the arcs of the
+Liberty views include it.
+
 Because the budgets count from the clock arrival inside the block and not
 from the ``clk`` pin, the chip must allow for the block's clock tree. The
 Liberty models carry the tree as clock tree paths of the ``clk`` and

@@ -331,29 +331,80 @@ select (about 6,000) and the table read ports (about 4,000). Synthesis gives
 hardened partitions.
 
 The first estimate of 78,000 to 85,000 placed cells left out the port and
-hold buffers. The layout places 104,094 cells, taps, fill and the SRAMs not
-counted:
+hold buffers. Release 1.0 placed 104,094 cells and release 1.1 places
+97,895, taps, fill and the SRAMs not counted:
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - cells
+     - release 1.0
+     - release 1.1
    * - synthesized logic and flops, after resizing and remapping
      - 74,972
-   * - setup and design repair buffers
+     - 75,497
+   * - setup and design repair buffers, rebuilt logic
      - 20,263
-   * - port buffers
+     - 15,250
+   * - port buffers and delay cells
      - 2,252
+     - 2,253
    * - clock tree buffers and SRAM clock taps
      - 2,665
+     - 2,655
    * - hold buffers
      - 3,942
+     - 2,240
    * - total
      - 104,094
+     - 97,895
 
-The planned size is therefore about 104,000 placed cells. The sign-off size
-check counts synthesized cells and passes.
+Most of the repair buffers come from timing-driven placement, which buffers
+the write broadcast, the read bus and the I3 loop on an ideal clock (12,436
+of them are left in release 1.1). Taken out, they come back in the repair
+after placement, and the tree stage loses about 40 ps (the run records give
+the trials). The planned size is therefore about 98,000 placed cells. The
+sign-off size check counts synthesized cells and passes.
+
+Power
+~~~~~
+
+The workload at TT draws about 168 mW, of which the 16 SRAMs take 94.9 mW
+(their Liberty power, with 2.0 mW a macro added as the limits ask). The
+logic takes the rest, by group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.0 (mW)
+     - release 1.1 (mW)
+   * - clock tree, SLVT
+     - 17.7
+     - 17.8
+   * - flops (23 mW of it internal, 11.5 mW in the 5,421 flops clocked
+       every cycle)
+     - 26.0
+     - 26.3
+   * - repair buffers with their nets
+     - 15.1
+     - 14.4
+   * - port buffers, hold buffers
+     - 2.2
+     - 1.8
+   * - logic, clock gates and SRAM clock taps
+     - 12.6
+     - 12.6
+   * - total logic
+     - 73.6
+     - 72.9
+
+Clock and flops are 60% of it. The I0 and I1 data registers (2,048 flops,
+4.7 mW) and the descriptor table (1.0 mW) are clocked every cycle, so
+clock gates on them are the largest saving left, and an RTL change. A tree
+that may use the x4f and x6f SLVT buffers at its leaves reads about 4 mW
+less in the project's estimate. Leakage is 0.45 mW of the logic and does not
+matter.
 
 Outline
 ~~~~~~~
@@ -574,15 +625,19 @@ clock late (1.05). The input path must itself cover:
    * - total
      - 22 to 53
 
-A port buffer and its wire give 15 to 20 ps at FF, so most of the 1,252
-inputs on ``clk`` get one or two hold buffers, 1,907 of the 3,942 in the
-layout. Clocking the input registers early would only move the same delay
-to the next stage, since ``i0_data`` is copied to ``i1_data`` with no logic
-between them. The other 2,035 hold buffers sit on short internal paths (FIFO and
-replay entries into the write-out register, and the decoded entry into the
-FIFO entries behind their clock gates), where the same derates act on the
-tree below the branch point. At the same hold margin the shorter SLVT tree
-took the hold buffers from 3,704 to 3,362.
+A plain port buffer and its wire give 15 to 20 ps at FF, so in release 1.0
+most of the 1,252 inputs on ``clk`` got one or two hold buffers, 1,907 of
+the 3,942 in the layout. The ports on a budget (``in_*``, ``desc_*``,
+``apb_*``, and the ``drain_*`` and ``release_*`` outputs) therefore have the
+delay cell HB4xp67 as their port buffer, about 30 ps at FF, and only 668
+hold buffers remain on port paths. ``drain_req_*``, with the tightest input
+budget, keeps plain buffers. Clocking the input registers early would only
+move the same delay to the next stage, since ``i0_data`` is copied to
+``i1_data`` with no logic between them. Most of the other hold buffers
+(1,377 of 2,240) sit on the FIFO and replay entries, fed from the decoded
+entry or feeding the write-out register, behind their clock gates, where
+the same derates act on the tree below the branch point. At the same hold
+margin the shorter SLVT tree took the hold buffers from 3,704 to 3,362.
 
 The flow's last repair keeps 14 ps of hold at FF on its own extraction of
 the routed wires. Sign-off extracts the wires again with another extractor,
@@ -634,8 +689,8 @@ Threshold voltages
 LVT is the base flavour for flops and most logic. SLVT goes only where a
 path needs it and at most on 32% of cells, counted by a project script. The
 I3 loop needs about 6,000 SLVT cells, and the clock tree is SLVT for its
-shorter insertion delay. The layout has 18.1% SLVT cells. RVT may be used for hold
-buffers and leakage recovery.
+shorter insertion delay. Release 1.1 has 14.9% SLVT cells (18.1% in
+release 1.0). RVT may be used for hold buffers and leakage recovery.
 
 Technology set-up
 -----------------

@@ -66,6 +66,13 @@ Trials
      - -6.7, +14.1, 99,150, 2,319
      - rejected: more cells and a setup miss
 
+   * - G
+     - E, with the x4f and x6f SLVT clock buffers allowed, for power
+     - -37.0 ps, 97,034
+     - -39.8 ps, 97,519
+     - +7.4, +14.1, 98,581, 2,039
+     - not in release 1.1: see Power below
+
 Two further tries did not reach a layout. Synthesis with the platform's
 smallest cells (the ``xp`` drives) allowed gave 85,078 cells and missed the
 clock by 890 ps in its own estimate. A power recovery pass of the setup
@@ -98,4 +105,34 @@ them back once they are taken out, since they carry the write broadcast and
 the I3 loop at 1.4 GHz) and the remaining hold buffers on the FIFO entries
 below the gated subtrees.
 
-The release 1.1 layout is trial E, rebuilt in the project at 5 threads.
+The release 1.1 layout is trial E, rebuilt in the project at 5 threads,
+with its final DEF equal to the trial's. Its first whole sign-off run failed
+the electrical check on one port: the buffer removal had taken out the
+buffer of ``scan_out[8]``, so the port shared its net with the logic after
+the last flop of chain 8. A scripted step of the ECO stage now puts a
+buffer back on any such port, next to its pin, moving only the new cell,
+and the flow check fails a port that meets logic without a repeater. The
+check failed on the layout before the fix and passes after it (97,895
+placed cells, setup and hold unchanged in the flow).
+
+Power
+-----
+
+Sign-off's power of the workload at TT puts the logic of release 1.1 at
+72.9 mW, 0.7 mW under release 1.0: the repair and hold buffers save 1.0 mW,
+and the delay cells and the moved flops take back 0.3 mW (record r13 and
+``scripts/breakdown.tcl``). The clock tree (17.8 mW) and the flops
+(26.3 mW) are 60% of the logic power, and neither changed.
+
+Trial G lets the tree builder use the x4f and x6f SLVT buffers as well. Its
+tree has 2,974 buffers and an insertion delay of 328 to 359 ps at SS
+(291 to 327 ps in E). With parasitics of the project's own extraction and
+sign-off's activity of release 1.1, the script gives trial G 69.9 mW of
+logic against 73.8 mW for E by the same method, 13.4 mW in the tree against
+18.0. A sign-off run of the slack and
+electrical checks alone on trial G (``--only slack,electrical``) passed
+both, with setup +13.6 ps at SS and hold +3.7 ps at FF, both better than
+release 1.1. Trial G came after the record run of release 1.1 had started
+and was not signed off whole, so it is not in the release. It is the first
+change for the next one, where the power, drop and clock checks must
+confirm it.
