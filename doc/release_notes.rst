@@ -1,6 +1,76 @@
 Ulundi-RCU release notes
 ========================
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the cells and power that the closure spent
+taken back where the breakdown showed their cause. The RTL, the outline,
+the constraints and the testbench are those of release 1.0. Its layout is
+that of commit 3dc90d6, which the whole sign-off run with
+``--record`` passed (record r13).
+
+Changes
+~~~~~~~
+
+* The port buffers of the ports on a budget are the delay cell HB4xp67, so
+  that the path from pin to register covers most of its own hold. The hold
+  buffers fell from 3,942 to 2,240.
+* The setup repairs after the clock tree may remove buffers again, where
+  they were kept before. A port buffer that this removed is put back by a
+  scripted step of the ECO stage, and the flow check fails any port that
+  meets logic without a repeater.
+* The layout scripts call only OpenROAD's commands and a few procs in the
+  tools folder, which hold the layout tool's own commands.
+* The flow pins 5 layout threads, at which the release layout was made.
+
+Figures
+~~~~~~~
+
+From the record run on the layout of commit 3dc90d6, against
+release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - placed cells, hold buffers
+     - 104,094, 3,942
+     - 97,895, 2,240
+   * - cell area
+     - 17,493 um2
+     - 17,137 um2
+   * - logic power at TT in the workload run
+     - 73.6 mW
+     - 72.9 mW (estimate)
+   * - setup WNS at SS, func and shift
+     - +14.3 ps, +411.1 ps
+     - +9.6 ps, +401.9 ps
+   * - hold WNS at FF, func and shift
+     - +4.7 ps, +4.7 ps
+     - +2.3 ps, +2.3 ps
+   * - port register skew at SS (bar 35.7 ps)
+     - 35.5 ps
+     - 19.0 ps
+   * - static IR drop, VDD and VSS, 2.0 mW per SRAM
+     - 2.54%, 2.80% (estimate)
+     - 2.58%, 2.73% (estimate)
+   * - SLVT share
+     - 17.9%
+     - 14.9%
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The release aimed at 95,000 placed cells and 66 mW of logic power, and
+  misses both (97,895 cells, 72.9 mW). The open items are listed in the
+  sign-off pending list.
+* The hold margin at FF is +2.3 ps at sign-off.
+* The limitations of release 1.0 below still hold, but for the placed
+  count and the figures above.
+
 Release 1.0
 -----------
 

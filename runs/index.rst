@@ -147,3 +147,34 @@ estimates.
      - 0
      - 104,094
      - 59.8%
+   * - *Cells and power of release 1.0* (r11)
+     - 5ec5213
+     - analysis of the release 1.0 layout, no layout change
+     - as release 1.0
+     - as release 1.0
+     - as release 1.0
+     - 54 edges
+     - 0
+     - 104,094
+     - 59.8%
+   * - *Cell recovery at the cause*, trial E (r12)
+     - 3dc90d6
+     - flow to the ECO stage; five other trials rejected
+     - flow SS +0.4
+     - 0
+     - flow FF +14.1
+     - 32 edges
+     - 0
+     - 97,895
+     - 59.3%
+   * - *Whole sign-off run on the release 1.1 layout* (r13)
+     - 3dc90d6
+     - sign-off (whole, ``--record``), SIGNOFF PASS
+     - func +9.6/+105.8/+142.8; shift +401.9/+494.3/+545.4 (SS/TT/FF)
+     - 0 everywhere
+     - func +25.1/+17.0/+2.3; shift +25.1/+17.0/+2.3 (SS/TT/FF)
+     - 32 edges
+     - 0
+     - 97,895
+     - 59.3%
+
