@@ -207,6 +207,16 @@ in the *Ulundi-RCU protocol models*.
      - The plan gives the placed cells by group and derives the hold delay
        that every input needs. The size stays under the sign-off limit.
      - flow report after the ECO stage, sign-off ``size``
+   * - 18
+     - With buffer removal allowed in the setup repairs after the clock
+       tree, a port can lose its own buffer. On the first release 1.1
+       layout ``scan_out[8]`` shared its net with the logic after the last
+       flop of its chain, and sign-off's electrical check failed it.
+     - medium
+     - The ECO stage puts a buffer back on such a port next to its pin, and
+       the flow check fails a port that meets logic without a repeater (seen
+       failing on the layout before the fix).
+     - ``make flow-check``, sign-off ``electrical``
 
 Checked without a fault
 -----------------------
