@@ -8,7 +8,8 @@ Release 1.1 is release 1.0 with the cells and power that the closure spent
 taken back where the breakdown showed their cause. The RTL, the outline,
 the constraints and the testbench are those of release 1.0. Its layout is
 that of commit 3dc90d6, which the whole sign-off run with
-``--record`` passed (record r13).
+``--record`` passed (record r13). The release run from a fresh clone is
+still to be made: one was started and stopped unfinished.
 
 Changes
 ~~~~~~~

@@ -164,3 +164,16 @@ Not run or not covered
   chains.
 * Power leaves out glitches, and SRAM power and drop rest on the SRAM's
   Liberty and the limits' 2.0 mW a macro.
+
+Release run, not finished
+-------------------------
+
+After this run, a fresh clone of commit b891f74 with an empty ``build/``
+passed ``.ci/run`` (9 steps passed, 0 failed, with an empty ``HOME`` and no
+``FLOW_HOME`` in the environment) and rebuilt the same final DEF (MD5
+8969b049b6236c23ef3a0464a6e8c662). ``make signoff SIGNOFF_FLAGS=--release``
+then ran there. Its prerequisites passed, and 25 checks passed before the
+run was stopped unfinished at the timing audits (clocks, sdc, constrained,
+exceptions), so it gave no verdict. Release 1.1 has no release run yet. A
+third DRC draw (``--seed 3``) was stopped with it and counts for nothing.
+

@@ -20,8 +20,11 @@ layout (commit 3dc90d6) ended the whole sign-off run with `--record` in
 **SIGNOFF PASS** with 28 checks passed (record
 [r13](runs/r13_signoff_record.rst)), and `runs/signoff.csv` holds that
 run's figures. A fresh clone with an empty `build/` passed `.ci/run` and
-rebuilt the same final DEF. The release run with `--release` in that clone
-had not ended when these figures were committed.
+rebuilt the same final DEF. A release run with `--release` was started in
+that clone and stopped unfinished (every check that had ended by then
+passed), so release 1.1 has no release run yet. That run, `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone with `build/` empty, is the next
+step.
 
 Release 1.0 (layout of commit fba6848, release run on commit 751cd8a) is
 rebuilt by checking out commit 956bd3e and running `make signoff`
