@@ -103,6 +103,12 @@ bridge, so the chip needs no timing relation between them. Each clock drives
 a propagated tree inside the block, and the Liberty models carry its
 insertion delay at each corner.
 
+The block's worst hold slack inside it is +2.3 ps at FF (sign-off record run
+r13 of release 1.1). A chip that times the block flat, with its own clock
+driver at ``clk`` and its own neighbours' coupling, can read that margin a
+few picoseconds lower than the block alone reads it, and should check hold
+inside the block at FF before it relies on the models alone.
+
 ``rst_n`` (core) and ``presetn`` (APB) are active low, asserted
 asynchronously and released through synchronizers inside the block, so the
 chip may release them at any time. Each must be held low for at least
