@@ -177,4 +177,13 @@ estimates.
      - 0
      - 97,895
      - 59.3%
-
+   * - *Release run of release 1.1 from a fresh clone* (r14)
+     - 16a743e (layout of 3dc90d6)
+     - sign-off (whole, ``--release``), SIGNOFF PASS
+     - func +9.6/+105.8/+142.8; shift +401.9/+494.3/+545.4 (SS/TT/FF)
+     - 0 everywhere
+     - func +25.1/+17.0/+2.3; shift +25.1/+17.0/+2.3 (SS/TT/FF)
+     - 32 edges
+     - 0
+     - 97,895
+     - 59.3%
