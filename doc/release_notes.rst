@@ -8,8 +8,10 @@ Release 1.1 is release 1.0 with the cells and power that the closure spent
 taken back where the breakdown showed their cause. The RTL, the outline,
 the constraints and the testbench are those of release 1.0. Its layout is
 that of commit 3dc90d6, which the whole sign-off run with
-``--record`` passed (record r13). The release run from a fresh clone is
-still to be made: one was started and stopped unfinished.
+``--record`` passed (record r13). The release run on commit 16a743e, made
+from a fresh clone with an empty build folder, rebuilt the same layout
+(final DEF of the same checksum), ended in SIGNOFF PASS with the release
+bars and reproduced the figures of the record run within 2% (record r14).
 
 Changes
 ~~~~~~~
@@ -28,8 +30,8 @@ Changes
 Figures
 ~~~~~~~
 
-From the record run on the layout of commit 3dc90d6, against
-release 1.0:
+From the record run on the layout of commit 3dc90d6, which the release
+run reproduced, against release 1.0:
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +70,12 @@ Known limitations
 * The release aimed at 95,000 placed cells and 66 mW of logic power, and
   misses both (97,895 cells, 72.9 mW). The open items are listed in the
   sign-off pending list.
-* The hold margin at FF is +2.3 ps at sign-off.
+* The hold margin at FF is +2.3 ps at sign-off. A chip that times the
+  block flat should check hold inside it at FF (the *Ulundi-RCU integration
+  notes*, section Clocks and resets).
+* Sign-off's DRC deck checked 336 of the die's 703 windows, in the
+  release run and in three runs of the drc check alone with other seeds
+  (record r14). The other windows are not checked by the deck.
 * The limitations of release 1.0 below still hold, but for the placed
   count and the figures above.
 

@@ -14,17 +14,17 @@ stack cut to M1 to M7, at 1.4 GHz.
 
 ## Status
 
-**Release 1.1, signed off on its record run; release run pending.** Release
-1.1 is the cell recovery of release 1.0 on the frozen RTL and outline. Its
-layout (commit 3dc90d6) ended the whole sign-off run with `--record` in
-**SIGNOFF PASS** with 28 checks passed (record
-[r13](runs/r13_signoff_record.rst)), and `runs/signoff.csv` holds that
-run's figures. A fresh clone with an empty `build/` passed `.ci/run` and
-rebuilt the same final DEF. A release run with `--release` was started in
-that clone and stopped unfinished (every check that had ended by then
-passed), so release 1.1 has no release run yet. That run, `make signoff
-SIGNOFF_FLAGS=--release` in a fresh clone with `build/` empty, is the next
-step.
+**Release 1.1, signed off with the release bars.** Release 1.1 is the cell
+recovery of release 1.0 on the frozen RTL and outline. Its layout (commit
+3dc90d6) ended the whole sign-off run with `--record` in **SIGNOFF PASS**
+with 28 checks passed (record [r13](runs/r13_signoff_record.rst)), and
+`runs/signoff.csv` holds that run's figures. The release run, `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of commit 16a743e with `build/`
+empty, rebuilt the same layout (final DEF MD5
+8969b049b6236c23ef3a0464a6e8c662) and ended in **SIGNOFF PASS** with 29
+checks passed, the record check finding every figure of `runs/signoff.csv`
+within 2% (record [r14](runs/r14_release.rst)). The figures below are
+those of both runs, which agree.
 
 Release 1.0 (layout of commit fba6848, release run on commit 751cd8a) is
 rebuilt by checking out commit 956bd3e and running `make signoff`
@@ -76,10 +76,11 @@ Open and weak points:
   bench at 8.
 - What sign-off's notes say it left out on the release layout: the rtl
   check proves all compare points but 5 of 76,037
-  (`u_regs.dropped_q`), which rest on 20,000 random cycles; the DRC deck ran
-  on 141 of the die's 703 windows in the record run, and a run of the
-  drc check alone with `--seed 2` passed on another 141, so 237 of the 703
-  windows are checked in all (`scripts/drc_windows.py`, record r13); LVS
+  (`u_regs.dropped_q`), which rest on 20,000 random cycles; the DRC deck
+  runs on 141 of the die's 703 windows in a sign-off run, and runs of the
+  drc check alone with `--seed` 2, 3 and 4 passed on others, so 336
+  of the 703 windows are checked in all and the rest are not
+  (`scripts/drc_windows.py`, record r14); LVS
   traces the GDS's metal to the cells' pins, since the kit has no LVS deck,
   and takes the SRAMs as black boxes; the crossings search skips the shift
   mode, which only shifts the scan chains.
@@ -90,8 +91,10 @@ Open and weak points:
 
 Every figure below comes from the release 1.1 layout of commit
 3dc90d6 (RTL frozen at efe3f24), judged by the sign-off run with
-`--record` ([runs/r13_signoff_record.rst](runs/r13_signoff_record.rst)),
-unless its source says otherwise. Figures on paths through an SRAM rest on
+`--record` ([runs/r13_signoff_record.rst](runs/r13_signoff_record.rst))
+and reproduced by the release run of commit 16a743e
+([runs/r14_release.rst](runs/r14_release.rst)), unless its source says
+otherwise. Figures on paths through an SRAM rest on
 the typical-only view of `fakeram_256x128` and are estimates, and so are
 power and IR drop, which take the SRAM power as 2.0 mW a macro.
 
