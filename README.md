@@ -72,6 +72,11 @@ Open and weak points:
 - FF hold is +2.3 ps at sign-off (+4.7 ps in release 1.0), against
   14.1 ps in the flow's own extraction, which reads gated clock subtrees
   faster than sign-off's. Setup at SS is +9.6 ps (+14.3 ps in release 1.0).
+  A chip that times the block flat, with its own clock driver and
+  neighbours, may read that hold margin a few picoseconds lower, so a margin
+  of +2.3 ps is not enough to be sure of hold there: the integration notes
+  ask the chip to check hold inside the block at FF. No flat chip-level run
+  was made here.
 - The pipeline model checks the write-wait bound at 2 ports only, and the
   bench at 8.
 - What sign-off's notes say it left out on the release layout: the rtl
