@@ -218,6 +218,104 @@ in the *Ulundi-RCU protocol models*.
        failing on the layout before the fix).
      - ``make flow-check``, sign-off ``electrical``
 
+Clock gating of release 1.2
+---------------------------
+
+Release 1.2 puts two groups of registers that took a clock in every cycle
+behind the clock-gate wrapper (record r11, first opportunity): the I1 beat
+fields of each port (row, lane, slot and data, 146 bits) load only with a
+valid beat in I0, and the generation, base and count of each descriptor slot
+(22 bits) load only on the slot's write or in reset. The change was read
+against the requirements before it was written, with each case below worked
+through cycle by cycle and run in lockstep against the old modules on random
+and directed traffic (Icarus and Verilator, 200,000 cycles at 8, 12, 16 and
+20 banks, every output compared in every cycle, reset included). No case
+changed a port. Two copies of the change with a wrong enable (``i1_valid``
+in place of ``i0_valid``, the write enable without reset) were caught by
+the same lockstep runs. The lockstep benches served this reading only and are
+not kept. The runs named in the table are the lasting cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 19
+     - A beat in I0 in the cycle the I1 enable closes, back-to-back beats,
+       a beat after an idle gap. The gate latches ``i0_valid`` in the low
+       phase after the beat enters I0, so the beat loads at the same edge as
+       before and a following idle cycle keeps it with ``i1_valid`` low.
+     - none
+     - No fault.
+     - the 13 bench runs, unchanged, ``+test=random`` among them
+   * - 20
+     - A replay or a grant in the cycle the I1 enable closes. The replay
+       queue, the write-out register and the grant logic read only FIFO and
+       replay registers, never I1.
+     - none
+     - No fault.
+     - ``+test=conflicts``, ``+test=random``
+   * - 21
+     - Stale I1 fields. Without a beat, I1 keeps the last one where the old
+       code took whatever I0 held, and the bank vector reaches the head and
+       replay bank registers in places at or past the occupancy. Each is read
+       only behind its valid bit, which only a push sets, so no port
+       changes. The old and new ingress are equal at the ports but not
+       register by register.
+     - low
+     - No change. The equivalence of the netlist is against the new RTL.
+     - the bench, which compares every port with its reference model;
+       ``make equiv`` and sign-off ``equiv`` for the netlist
+   * - 22
+     - After reset I1 and the four bank vectors stay unknown until the
+       port's first beat (two cycles after reset in the old code). In RTL
+       every use is masked by a valid bit. A netlist that restructures the
+       request OR tree could let an unknown reach ``request`` and the grant.
+     - low
+     - No change while the runs below pass. Otherwise the bank select would
+       be ANDed with ``push`` in I2.
+     - ``make bench-four-state`` (each reset alone and both, from an unknown
+       start), sign-off ``gatesim`` (the netlist from three random starts
+       and from all ones). A four-state run of the netlist was not made.
+   * - 23
+     - A descriptor write in the cycle its slot is freed or released, writes
+       to two slots in successive cycles, a refused write, a core reset in
+       the arm cycle. The load condition ``arm | ~rst_n`` with the fields
+       forced to 0 in reset is the old next state folded into the gate.
+     - none
+     - No fault.
+     - ``+test=reload``, ``+test=errors``, ``+test=core_reset``,
+       ``+test=reset_sweep``
+   * - 24
+     - Scan shift and capture through the new gates. ``scan_en`` opens both
+       gates in shift, and capture controls them through ``i0_valid`` and
+       the slot write, both scan flops.
+     - none
+     - No fault.
+     - ``make scan-check`` (a pattern through every chain of the routed
+       netlist, 17 chains), sign-off ``slack`` in shift mode
+   * - 25
+     - Setup of the gate enables. The ICG takes its enable 42 to 46 ps
+       before its own clock, which runs ahead of the leaves, so an enable
+       has 60 to 90 ps less than a register input. ``core_rst_n`` now feeds
+       the 32 slot gates.
+     - medium
+     - No change needed: every gate enable meets setup at SS in the layout.
+     - sign-off ``slack`` (clock-gating checks at SS, TT and FF)
+   * - 26
+     - Hold into the gated fields. About 1,900 paths run directly from
+       ungated registers (``i0_data``, ``i0_tag``, the descriptor input
+       register) into gated ones, with about 10 ps left at FF before skew.
+     - medium
+     - The tree builder balances the gated leaves with the ungated ones
+       (I1 leaves 5 to 10 ps ahead of I0 at FF in the layout), and the hold
+       repair covers the rest.
+     - sign-off ``slack`` (hold at FF in func and shift)
+
 Checked without a fault
 -----------------------
 

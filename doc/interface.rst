@@ -203,6 +203,12 @@ Ports
 
 In the functional mode ``test_mode`` and ``scan_en`` are held at 0.
 
+Release 1.2 gates the clock of the I1 beat registers and of the descriptor
+fields of each slot (see the *Ulundi-RCU plan*, section Test). Nothing
+at the ports changed, and every port, register and timing in this note holds
+as in release 1.1. The scan chains hold the same flops, in the order of the
+new layout.
+
 Ingress ports
 -------------
 

@@ -659,7 +659,14 @@ Test
   synchronizer outputs.
 * Clock gates wrap the kit's ICG with its test enable on ``scan_en``. They
   sit on the FIFO entries, replay entries, bank input registers, read and
-  output registers and counters.
+  output registers and counters, and since release 1.2 on the I1 beat
+  registers of each port (enable ``i0_valid``) and on the descriptor fields
+  of each slot (enable: the slot's write or the core reset). These two
+  groups took a clock in every cycle and drew about 2.5 mW with their tree
+  leaves (record r11). The I0 registers stay ungated: their enable would come
+  from a port with 320 ps of input delay, and their gate would move the
+  port registers off the mean clock arrival that the port budgets count
+  from. 217 clock gates in all.
 * In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
   10 ns. A project script simulates a shift through every chain.
 

@@ -163,6 +163,7 @@ module rcu #(
   rcu_desc_table #(.NUM_BANKS(NUM_BANKS)) u_desc_table (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .output_rst_n    (west_output_rst_n),
     .desc_valid      (desc_valid),
     .desc_data       (desc_data),

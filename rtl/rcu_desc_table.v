@@ -4,6 +4,7 @@ module rcu_desc_table #(
 ) (
   input          clk,
   input          rst_n,
+  input          scan_en,
   input          output_rst_n,           // gates desc_ready only
 
   input          desc_valid,
@@ -173,9 +174,9 @@ module rcu_desc_table #(
       wire arm  = group_ok[s/8] & desc_select[s] & (state == FREE);
       wire free = drain_free & (drain_free_slot == SLOT);
 
-      reg [3:0] gen;
-      reg [9:0] base;
-      reg [7:0] count;
+      wire [3:0] gen;
+      wire [9:0] base;
+      wire [7:0] count;
 
       always @(posedge clk) begin
         if (!rst_n)
@@ -188,17 +189,14 @@ module rcu_desc_table #(
           state <= FREE;
       end
 
-      always @(posedge clk) begin
-        if (!rst_n) begin
-          gen   <= 4'd0;
-          base  <= 10'd0;
-          count <= 8'd0;
-        end else if (arm) begin
-          gen   <= desc_gen;
-          base  <= desc_base;
-          count <= desc_count;
-        end
-      end
+      // The descriptor fields take a clock only on their slot's write and in reset.
+      rcu_gated_register #(.WIDTH(22)) u_fields (
+        .clk         (clk),
+        .test_enable (scan_en),
+        .enable      (arm | ~rst_n),
+        .d           (rst_n ? {desc_gen, desc_base, desc_count} : 22'd0),
+        .q           ({gen, base, count})
+      );
 
       assign slot_arm[s]          = arm;
       assign slot_free[s]         = state == FREE;

@@ -77,10 +77,10 @@ module rcu_ingress #(
   reg         i1_violation;
   reg         i1_stale;
   reg         i1_range;
-  reg [9:0]   i1_row;
-  reg [2:0]   i1_lane;
-  reg [4:0]   i1_slot;
-  reg [127:0] i1_data;
+  wire [9:0]   i1_row;
+  wire [2:0]   i1_lane;
+  wire [4:0]   i1_slot;
+  wire [127:0] i1_data;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -96,12 +96,15 @@ module rcu_ingress #(
     end
   end
 
-  always @(posedge clk) begin
-    i1_row <= row;
-    i1_lane <= tag_beat[2:0];
-    i1_slot <= i0_tag[11:7];
-    i1_data <= i0_data;
-  end
+  // The beat fields load only with a beat in I0. Without one, I2 pushes nothing and
+  // the bank vector that it offers the empty FIFO places is never requested.
+  rcu_gated_register #(.WIDTH(146)) u_i1_beat (
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (i0_valid),
+    .d           ({row, tag_beat[2:0], i0_tag[11:7], i0_data}),
+    .q           ({i1_row, i1_lane, i1_slot, i1_data})
+  );
 
   // I2 HASH AND BANK DECODE
   wire [9:0]           masked_row = i1_row & hash_mask;

@@ -12,17 +12,19 @@ set slot $::env(PROOF_SLOT)
 # its ports. Its outputs become inputs that both copies share, and its inputs
 # become outputs that the miter compares, so equal inputs give equal outputs.
 set cut_units {rcu_apb rcu_arbiter rcu_bank rcu_crossbar rcu_drain rcu_ingress rcu_regs
-               rcu_reset_sync rcu_credit_start rcu_sync rcu_gated_register}
+               rcu_reset_sync rcu_credit_start rcu_sync}
 set kit_models {tb/fakeram_256x128.v tb/INVx1_ASAP7_75t_L.v tb/AO22x1_ASAP7_75t_L.v tb/ICGx2_ASAP7_75t_L.v}
 
 # Both copies read the open clock gate. Every register behind it is exposed, so
-# the miter compares the whole state and not only the ports.
+# the miter compares the whole state and not only the ports. The descriptor
+# fields hold their value by the gate alone, so their wrapper is read as a
+# register with a load enable.
 proc read_copy {name folder expose_enables} {
     global files cut_units kit_models
     design -reset
-    set sources [list scripts/proof_clock_gate.v]
+    set sources [list scripts/proof_clock_gate.v scripts/proof_gated_register.v]
     foreach path $files {
-        if {[file tail $path] ne "rcu_clock_gate.v"} {
+        if {[file tail $path] ni {rcu_clock_gate.v rcu_gated_register.v}} {
             lappend sources [file join $folder [file tail $path]]
         }
     }
@@ -68,7 +70,8 @@ set template {module proof (input clk);
   wire [1:0]   state;
   wire [31:0]  arm_q;
   wire [7:0]   remaining;
-  wire [7:0]   count;
+  wire [21:0]  fields;
+  wire [7:0]   count = fields[7:0];
   wire         pending;
   wire         count_illegal;
   wire [7:0]   desc_count;
@@ -82,7 +85,7 @@ set template {module proof (input clk);
     .\gold_u_desc_table.g_slot[@SLOT@].state       (state),
     .\gold_u_complete.arm_q                        (arm_q),
     .\gold_u_complete.g_slot[@SLOT@].remaining     (remaining),
-    .\gold_u_desc_table.g_slot[@SLOT@].count       (count),
+    .\gold_u_desc_table.g_slot[@SLOT@].u_fields.q  (fields),
     .\gold_u_desc_table.g_check[@GROUP@].pending   (pending),
     .\gold_u_desc_table.g_check[@GROUP@].count_illegal (count_illegal),
     .\gold_u_desc_table.desc_count                 (desc_count)
