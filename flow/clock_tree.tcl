@@ -194,6 +194,10 @@ proc tap_sram_clocks {srams port lead buffer_master rounds report} {
 
 # Registers next to the ports, through buffers and inverters.
 proc port_registers {} {
+    concat [input_registers] [output_registers]
+}
+
+proc input_registers {} {
     set found {}
     foreach bterm [[ord::get_db_block] getBTerms] {
         set net [$bterm getNet]
@@ -214,14 +218,112 @@ proc port_registers {} {
                     }
                 }
             }
-        } else {
-            set register [driving_register_of_net $net]
-            if {$register ne ""} {
-                dict set found [plain_name $register] 1
-            }
         }
     }
     dict keys $found
+}
+
+proc output_registers {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] eq "INPUT"} continue
+        set register [driving_register_of_net $net]
+        if {$register ne ""} {
+            dict set found [plain_name $register] 1
+        }
+    }
+    dict keys $found
+}
+
+# Mean clock arrival of every register of a clock, per corner.
+proc mean_arrivals {clock} {
+    set means {}
+    set registers [lmap cell [all_registers -clock $clock -edge_triggered] { get_full_name $cell }]
+    foreach corner $::corners {
+        dict set means $corner [mean [lmap register $registers {
+            set pin [get_pins -quiet $register/CLK]
+            if {$pin eq ""} continue
+            clock_arrival $pin $corner
+        }]]
+    }
+    return $means
+}
+
+# Offset of a group of registers from the mean, per corner.
+proc group_offsets {registers means} {
+    dict map {corner mean} $means {
+        expr {[mean [lmap register $registers { clock_arrival [get_pins $register/CLK] $corner }]] - $mean}
+    }
+}
+
+# INPUT REGISTER CLOCKS
+# An input path must cover the clock of its register less the early clock of
+# the reference, so a register clocked late needs hold buffers on every bit.
+# A leaf buffer that clocks mostly input registers, later than the lead before
+# the mean, is fed from the net one level up. Where that takes its registers
+# further ahead than the floor in any corner, it goes back.
+proc advance_input_registers {clock lead floor report} {
+    set block [ord::get_db_block]
+    set by_name {}
+    foreach inst [$block getInsts] {
+        dict set by_name [plain_name $inst] $inst
+    }
+    set clocked [lmap cell [all_registers -clock $clock -edge_triggered] { get_full_name $cell }]
+    set leaves {}
+    foreach name [input_registers] {
+        if {$name ni $clocked} continue
+        set pin [[dict get $by_name $name] findITerm CLK]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+        set driver [driver_of [$pin getNet]]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        dict lappend leaves [$driver getInst] $name
+    }
+    set means [mean_arrivals $clock]
+    puts $report [format "%-28s %5s %8s %8s %8s %8s  %s" leaf inputs ss_ps ff_ps new_ss new_ff outcome]
+
+    set moved {}
+    dict for {leaf registers} $leaves {
+        set sinks 0
+        foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { incr sinks }
+        }
+        set offsets [group_offsets $registers $means]
+        set parent [driver_of [[$leaf findITerm A] getNet]]
+        set outcome ""
+        if {2 * [llength $registers] < $sinks} {
+            set outcome "shared"
+        } elseif {[dict get $offsets FF] < -$lead} {
+            set outcome "early enough"
+        } elseif {$parent eq "" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
+            set outcome "no buffer above"
+        }
+        if {$outcome ne ""} {
+            puts $report [format "%-28s %5d %+8.1f %+8.1f %8s %8s  %s" [$leaf getName] [llength $registers] \
+                [dict get $offsets SS] [dict get $offsets FF] - - $outcome]
+            continue
+        }
+        set input [$leaf findITerm A]
+        set old [$input getNet]
+        $input disconnect
+        $input connect [[[$parent getInst] findITerm A] getNet]
+        lappend moved $leaf $old $registers $offsets
+    }
+    price_wires
+
+    foreach {leaf old registers offsets} $moved {
+        set after [group_offsets $registers $means]
+        set outcome "moved up"
+        if {min([dict get $after SS], [dict get $after FF]) < $floor} {
+            set input [$leaf findITerm A]
+            $input disconnect
+            $input connect $old
+            set outcome "taken back"
+        }
+        puts $report [format "%-28s %5d %+8.1f %+8.1f %+8.1f %+8.1f  %s" [$leaf getName] [llength $registers] \
+            [dict get $offsets SS] [dict get $offsets FF] [dict get $after SS] [dict get $after FF] $outcome]
+    }
+    price_wires
 }
 
 proc driving_register_of_net {net} {

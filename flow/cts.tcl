@@ -31,6 +31,11 @@ build_clock_tree $cts_max_skew -root_buf $cts_root_buffer -buf_list $cts_buffers
 set ::clock_tree_built 1
 read_constraints
 
+# INPUT REGISTER CLOCKS
+set report [open $reports/cts_input_registers.rpt w]
+advance_input_registers clk $input_register_lead $input_register_floor $report
+close $report
+
 # SRAM CLOCK TAPS
 set report [open $reports/cts_sram_clocks.rpt w]
 tap_sram_clocks $srams clk $sram_clock_lead $sram_clock_buffer 8 $report

@@ -41,8 +41,8 @@ if {[info exists ::env(FLOW_IN)] && $::env(FLOW_IN) ne ""} {
 }
 
 # WIRES
-# A stage names how its wires are priced: by placement, by the global routes
-# or by extraction of the detailed routes.
+# A stage names how its wires are priced: by placement, by the global routes,
+# by extraction of the detailed routes or by a SPEF that it has written.
 if {![info exists wires]} {
     set wires placement
 }
@@ -51,6 +51,11 @@ proc price_wires {} {
         placement { estimate_parasitics -placement }
         global { estimate_parasitics -global_routing }
         extracted { extract_wires $::tech_rcx }
+        spef {
+            foreach corner $::corners {
+                read_spef -corner $corner $::spef_file
+            }
+        }
     }
 }
 

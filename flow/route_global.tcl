@@ -10,11 +10,11 @@ global_route -congestion_report_file $reports/route_global_congestion.rpt -verbo
 # REPAIR ON GLOBAL ROUTES
 set wires global
 price_wires
+# Hold waits for the extracted routes. On global routes the small leaf
+# buffers of the tree read up to 20 ps slower than once extracted, and the
+# repair padded paths into the port registers that did not need it.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_hold_misses $hold_margin
-set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose -report_file_name $reports/route_global_placement.rpt
 

@@ -89,10 +89,15 @@ set cts_wire_layer M5
 # a shorter tree leaves the I3 loop and the port hold windows more room. LVT
 # buffers gave 400 to 427 ps at placement and SLVT ones 287 to 320 ps.
 set cts_root_buffer BUFx24_ASAP7_75t_SL
-set cts_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_cluster_size 24
 set cts_cluster_diameter 40
 set cts_max_skew 30
+# Leaves of input registers later than 10 ps before the mean move up a level,
+# unless that takes them 28 ps ahead, 8 ps inside the port register bar of
+# 35.7 ps, which leaves room for the later stages to move them.
+set input_register_lead 10
+set input_register_floor -28
 # Hold keeps a small margin ahead of routing. At 10 ps it took about 4,000
 # buffers at each of the clock tree and the global route.
 set hold_margin 3
@@ -121,9 +126,18 @@ set clock_min_layer M4
 # stopped 1 to 2 ps short on the I3 loop.
 set eco_rounds 8
 set eco_setup_margin 20
-# Sign-off's extraction reads FF hold up to 12.4 ps worse than this stage's,
-# on FIFO entries below the deepest gated subtrees, so hold keeps 14 ps here.
-set eco_hold_margin 14
+# The closing stage mends what is left on the kit's extraction, which reads
+# FF hold 8 ps worse than this stage's at the median of the worst ends.
+set eco_hold_margin 8
 # Ports that lost their buffer in the repairs get this one again.
 set port_buffer_cell BUFx3_ASAP7_75t_SL
 set unbuffered_ports {clk pclk test_mode}
+
+# CLOSING
+# The last repair times the kit's extraction, as sign-off reads it. Its
+# margins are the release targets (setup +9.6 ps at SS, hold +4.7 ps at FF)
+# and the largest optimism of the flow's timer against sign-off's on equal
+# parasitics, with about a picosecond more for the routes of the new cells.
+set closing_rules $platform_dir/rcx_patterns.rules
+set closing_setup_margin 11
+set closing_hold_margin 6

@@ -65,7 +65,8 @@ $(eval $(call layout_stage,cts,cts,detail_place,flow/clock_tree.tcl flow/scan_ch
 $(eval $(call layout_stage,route_global,route_global,cts,,$(call settings_hash,ROUTING)))
 $(eval $(call layout_stage,route_detail,route_detail,route_global,,))
 $(eval $(call layout_stage,eco,eco,route_detail,flow/port_buffers.tcl,$(call settings_hash,ECO)))
-$(eval $(call layout_stage,final,finish,eco,flow/stream_gds.py,))
+$(eval $(call layout_stage,closing,closing,eco,flow/extract_spef.tcl,$(call settings_hash,CLOSING)))
+$(eval $(call layout_stage,final,finish,closing,flow/stream_gds.py,))
 
 # TARGETS
 .PHONY: synth floorplan place cts route final views picture flow-check
@@ -73,7 +74,7 @@ synth: $(synth_STAMP)
 floorplan: $(grid_STAMP)
 place: $(detail_place_STAMP)
 cts: $(cts_STAMP)
-route: $(eco_STAMP)
+route: $(closing_STAMP)
 final: $(final_STAMP) $(FLOW_RUN)/final/$(FLOW_TOP).png
 
 # Picture of the last DEF of a stage, PICTURE_STAGE=detail_place by default.
@@ -123,10 +124,10 @@ views: $(views_STAMP)
 # FLOW CHECK
 # The routed block against the constraints, the macros, the supplies, the
 # router's checker and the slack that signoff/pending does not excuse.
-flow-check: $(eco_STAMP)
+flow-check: $(closing_STAMP)
 	rm -rf $(FLOW_RUN)/check
 	mkdir -p $(FLOW_RUN)/check
-	$(FLOW_ENV) FLOW_IN=$(abspath $(eco_DB)) FLOW_PENDING=$(abspath signoff/pending) \
+	$(FLOW_ENV) FLOW_IN=$(abspath $(closing_DB)) FLOW_PENDING=$(abspath signoff/pending) \
 	    FLOW_REPORTS=$(abspath $(FLOW_RUN)/check) \
 	    timeout $(STAGE_TIMEOUT) $(LAYOUT_RUN) flow/check.tcl > $(FLOW_RUN)/check/check.log 2>&1; \
 	status=$$?; cat $(FLOW_RUN)/check/check.rpt 2>/dev/null || tail -20 $(FLOW_RUN)/check/check.log; \

@@ -6,7 +6,7 @@ SCAN_HIGH := rst_n presetn test_mode scan_en
 
 # The netlist comes from the latest stage whose stamp is current, and the
 # chain file from the latest stage up to that one which wrote it.
-SCAN_ORDER := scan_stitch detail_place cts route_global route_detail eco final
+SCAN_ORDER := scan_stitch detail_place cts route_global route_detail eco closing final
 SCAN_STAGE ?= $(lastword $(foreach stage,$(SCAN_ORDER),$(if $(wildcard $($(stage)_STAMP)),$(stage))))
 scan_upto = $(if $(1),$(firstword $(1)) $(if $(filter $(SCAN_STAGE),$(firstword $(1))),,\
     $(call scan_upto,$(wordlist 2,$(words $(1)),$(1)))))

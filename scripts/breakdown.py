@@ -18,7 +18,7 @@ import re
 import sys
 
 STAGES = ["floorplan", "grid", "scan_swap", "place", "scan_stitch", "detail_place",
-          "cts", "route_global", "route_detail", "eco", "final"]
+          "cts", "route_global", "route_detail", "eco", "closing", "final"]
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 

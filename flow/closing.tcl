@@ -1,0 +1,51 @@
+set corners {SS FF}
+set clock_tree_built 1
+source $::env(FLOW_SETTINGS)
+set stem [file rootname $::env(FLOW_OUT)]
+
+# Parasitics of a routed DEF as the kit's extractor reads them, in an OpenROAD
+# session of their own.
+proc extract_as_signoff {def spef} {
+    exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+        openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit $::env(FLOW_SCRIPTS)/extract_spef.tcl \
+        > [file rootname $spef].log 2>@ stderr
+    set ::spef_file $spef
+}
+
+extract_as_signoff [file rootname $::env(FLOW_IN)].def $stem.eco.spef
+set wires spef
+source $::env(FLOW_SCRIPTS)/open.tcl
+source $::env(FLOW_SCRIPTS)/report.tcl
+report_stage closing_start
+
+# REPAIR ON THE KIT'S EXTRACTION
+# The stage's own extraction reads gated clock subtrees faster than the kit's
+# extractor does, so the last setup and hold repair works on the latter.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $closing_setup_margin
+unset_dont_use $hold_cells
+repair_hold_misses $closing_hold_margin
+set_dont_use $hold_cells
+detailed_placement
+global_route -end_incremental
+
+# FILL AND ROUTE
+filler_placement $fill_masters
+global_connect
+check_placement -verbose -report_file_name $reports/closing_placement.rpt
+route_details $reports/closing_drc.rpt $route_min_layer $route_max_layer $route_time_limit
+check_antennas -report_file $reports/closing_antennas.rpt
+set faults [count_wiring_faults]
+
+save_stage
+write_verilog -remove_cells [concat $tap_master $fill_masters] $stem.v
+
+# REPORTS
+extract_as_signoff $stem.def $stem.spef
+price_wires
+report_stage closing
+report_clock_arrivals $reports/closing_sram_clocks.rpt
+set out [open $reports/closing_wiring.rpt w]
+puts $out "wiring faults $faults"
+close $out
