@@ -26,14 +26,14 @@ IMPL_TOOL_WORDS = $(SYNTH_VERSION) $(SYNTH_EFFORT) $(LAYOUT_VERSION)
 # and inputs in its own folder, so it runs in the resolved build folder with
 # its inputs one folder below. The scan outputs leave the reference and a copy
 # of the netlist, and scan_en is held low.
-EQUIV_NETLIST ?= $(FLOW_RUN)/eco/$(FLOW_TOP).v
+EQUIV_NETLIST ?= $(FLOW_RUN)/closing/$(FLOW_TOP).v
 EQUIV_WALL ?= 1800
 EQUIV_THREADS ?= 8
 EQUIV_LIBS = $(shell FLOW_HOME=$(FLOW_HOME) TECH_DIR=$(TECH_DIR) tclsh <<< \
     'source flow/settings.tcl; puts [concat [corner_libs $$synth_corner $$flavours] [list $$macro_lib]]')
 
 .PHONY: equiv
-equiv: $(eco_STAMP)
+equiv: $(closing_STAMP)
 	rm -rf $(FLOW_RUN)/equiv
 	mkdir -p $(FLOW_RUN)/equiv/in
 	$(SYNTH) ref --top $(FLOW_TOP) -G NUM_BANKS=$(NUM_BANKS) $(addprefix --lib ,$(EQUIV_LIBS)) \
