@@ -20,25 +20,37 @@ report_stage closing_start
 
 # REPAIR ON THE KIT'S EXTRACTION
 # The stage's own extraction reads gated clock subtrees faster than the kit's
-# extractor does, so the last setup and hold repair works on the latter.
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -setup_margin $closing_setup_margin
-unset_dont_use $hold_cells
-repair_hold_misses $closing_hold_margin
-set_dont_use $hold_cells
-detailed_placement
-global_route -end_incremental
+# extractor does, so the last repairs work on the latter. The first pass
+# gives setup slack over the recovery margin to smaller and slower cells, for
+# the power of the workload. The routes of the changed cells cost setup, so a
+# second pass repairs again on a new extraction.
+for {set pass 1} {$pass <= $closing_passes} {incr pass} {
+    if {$pass > 1} {
+        extract_as_signoff $stem.def $stem.pass$pass.spef
+        price_wires
+    }
+    remove_fillers
+    global_route -start_incremental
+    if {$pass == 1} {
+        repair_timing -recover_power $closing_power_recovery -setup_margin $closing_recovery_margin
+    }
+    repair_timing -setup -setup_margin $closing_setup_margin
+    unset_dont_use $hold_cells
+    repair_hold_misses $closing_hold_margin
+    set_dont_use $hold_cells
+    detailed_placement
+    global_route -end_incremental
 
-# FILL AND ROUTE
-filler_placement $fill_masters
-global_connect
+    filler_placement $fill_masters
+    global_connect
+    route_details $reports/closing_drc.rpt $route_min_layer $route_max_layer $route_time_limit
+    save_stage
+}
+
+# CHECKS
 check_placement -verbose -report_file_name $reports/closing_placement.rpt
-route_details $reports/closing_drc.rpt $route_min_layer $route_max_layer $route_time_limit
 check_antennas -report_file $reports/closing_antennas.rpt
 set faults [count_wiring_faults]
-
-save_stage
 write_verilog -remove_cells [concat $tap_master $fill_masters] $stem.v
 
 # REPORTS

@@ -10,9 +10,10 @@ global_route -congestion_report_file $reports/route_global_congestion.rpt -verbo
 # REPAIR ON GLOBAL ROUTES
 set wires global
 price_wires
-# Hold waits for the extracted routes. On global routes the small leaf
-# buffers of the tree read up to 20 ps slower than once extracted, and the
-# repair padded paths into the port registers that did not need it.
+# No hold repair of its own here. On global routes the small leaf buffers
+# of the tree read up to 20 ps slower than once extracted, and such a repair
+# padded input paths that did not need it. The setup repair still mends the
+# hold misses that it meets.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

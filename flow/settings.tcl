@@ -141,3 +141,9 @@ set unbuffered_ports {clk pclk test_mode}
 set closing_rules $platform_dir/rcx_patterns.rules
 set closing_setup_margin 11
 set closing_hold_margin 6
+# The power recovery is taken back whole where it ends under its own margin,
+# so it stops a picosecond above the setup margin. Its routes cost about
+# 7 ps of setup (record r16), which the second pass repairs.
+set closing_power_recovery 100
+set closing_recovery_margin 12
+set closing_passes 2
