@@ -5,12 +5,15 @@ usage: breakdown.py stages BUILD_DIR
        breakdown.py pivot INSTANCES_TSV ROW_FIELD COLUMN_FIELD [KIND_PATTERN]
        breakdown.py repairs BUILD_DIR INSTANCES_TSV
        breakdown.py clocks INSTANCES_TSV ACTIVITY
+       breakdown.py power SIGNOFF_POWER_TSV
 
 The kinds follow the instance names that the flow's steps give (see
 scripts/breakdown.tcl). pivot counts the rows of breakdown.tcl's
 instances.tsv by two of its fields. repairs gives the inserted cells of the
 final layout by the stage that placed them, their repeater trees and their
-own power. clocks splits flops and tree buffers by their clock rate.
+own power. clocks splits flops and tree buffers by their clock rate. power
+sums sign-off's power of each instance (power/instances.tsv of a sign-off
+run) by the groups of the release comparison.
 """
 import collections
 import os
@@ -219,6 +222,32 @@ def pivot(path, row_field, column_field, pattern=".*"):
     print("%-22s" % "total" + "".join("%10d" % value for value in totals) + "%10d" % sum(totals))
 
 
+POWER_GROUPS = [
+    ("clock tree", ("clock_tree",)),
+    ("flops", ("flop",)),
+    ("repair buffers", ("repair_rebuffer", "repair_load_slew")),
+    ("port buffers", ("port_buffer", "repair_port_buffer_eco")),
+    ("hold buffers", ("hold",)),
+]
+
+
+def power(path):
+    groups = collections.Counter()
+    cells = collections.Counter()
+    for row in read_instances(path):
+        kind = kind_of(row["instance"], row["cell"])
+        if kind in ("physical", "sram"):
+            continue
+        group = next((label for label, kinds in POWER_GROUPS if kind in kinds),
+                     "logic, clock gates and SRAM taps")
+        groups[group] += float(row["total_w"]) * 1e3
+        cells[group] += 1
+    print("%-34s %8s %10s" % ("group", "cells", "mW"))
+    for label in [label for label, _ in POWER_GROUPS] + ["logic, clock gates and SRAM taps"]:
+        print("%-34s %8d %10.2f" % (label, cells[label], groups[label]))
+    print("%-34s %8d %10.2f" % ("logic", sum(cells.values()), sum(groups.values())))
+
+
 if __name__ == "__main__":
     if len(sys.argv) == 3 and sys.argv[1] == "stages":
         stages(sys.argv[2])
@@ -228,5 +257,7 @@ if __name__ == "__main__":
         repairs(*sys.argv[2:])
     elif len(sys.argv) == 4 and sys.argv[1] == "clocks":
         clocks(*sys.argv[2:])
+    elif len(sys.argv) == 3 and sys.argv[1] == "power":
+        power(sys.argv[2])
     else:
         raise SystemExit(__doc__)
