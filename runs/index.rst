@@ -187,3 +187,24 @@ estimates.
      - 0
      - 97,895
      - 59.3%
+   * - *Extraction of the ECO stage against sign-off* (r15)
+     - 3dc90d6 (layout of release 1.1)
+     - the release 1.1 layout timed on five extractions
+     - func SS +9.15 on sign-off's SPEF, +0.36 on the ECO stage's
+     - 0
+     - func FF +2.28 on sign-off's SPEF, +14.11 on the ECO stage's
+     - 32 edges
+     - 0
+     - 97,895
+     - 59.3%
+   * - *Release 1.2 trials*, trial G (r16)
+     - 320885b
+     - closing stage; trials A, B, C and E signed off by slack, power and
+       drop alone
+     - func SS +12.5 on the kit's extraction (trial C at sign-off +35.8)
+     - 0
+     - func FF +6.1 on the kit's extraction (trial C at sign-off +5.9)
+     - 41 edges
+     - 0
+     - 98,536
+     - 58.4%
