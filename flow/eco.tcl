@@ -29,7 +29,9 @@ if {[llength $bare]} {
             lappend placed $inst
         }
     }
-    # The buffer takes the port alone, and the logic stays on the old net.
+    # The port keeps its net, which then reaches only the buffer, and the
+    # logic moves to a new net. A port on a net of another name would be
+    # written to the netlist as an assign, which the SPEF does not match.
     set master [[ord::get_db] findMaster $port_buffer_cell]
     set index 0
     foreach name $bare {
@@ -37,14 +39,17 @@ if {[llength $bare]} {
         set net [$bterm getNet]
         odb::dbWire_destroy [$net getWire]
         set buffer [odb::dbInst_create $block $master port_buffer_eco$index]
-        set port_net [odb::dbNet_create $block port_net_eco$index]
-        $bterm connect $port_net
+        set logic_net [odb::dbNet_create $block port_net_eco$index]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $logic_net
+        }
         if {[$bterm getIoType] eq "INPUT"} {
-            [$buffer findITerm A] connect $port_net
-            [$buffer findITerm Y] connect $net
-        } else {
             [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $port_net
+            [$buffer findITerm Y] connect $logic_net
+        } else {
+            [$buffer findITerm A] connect $logic_net
+            [$buffer findITerm Y] connect $net
         }
         set box [$bterm getBBox]
         $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
