@@ -2,16 +2,16 @@ name,figure,value
 rcu,bench_drain_beats_per_cycle,5.061
 rcu,bench_drain_latency_cycles,8
 rcu,bench_intake_beats_per_cycle,5.106
-rcu,cell_area_um2,17137.5
+rcu,cell_area_um2,16582.2
 rcu,core_area_um2,67100.7
 rcu,die_area_um2,68291.3
 rcu,excepted_endpoints,290
 rcu,exceptions,11
-rcu,hold_slack_ns,0.002266
+rcu,hold_slack_ns,0.006148
 rcu,max_delays_ns,0.7
 rcu,period_ns,0.714
-rcu,power_mw,167.732
-rcu,setup_slack_ns,0.009592
-rcu,synth_cells,77761
-rcu,timed_endpoints,103867
-rcu,wire_length_um,1.6179e+06
+rcu,power_mw,159.218
+rcu,setup_slack_ns,0.014349
+rcu,synth_cells,76877
+rcu,timed_endpoints,103947
+rcu,wire_length_um,1.61049e+06
