@@ -103,11 +103,13 @@ bridge, so the chip needs no timing relation between them. Each clock drives
 a propagated tree inside the block, and the Liberty models carry its
 insertion delay at each corner.
 
-The block's worst hold slack inside it is +2.3 ps at FF (sign-off record run
-r13 of release 1.1). A chip that times the block flat, with its own clock
-driver at ``clk`` and its own neighbours' coupling, can read that margin a
-few picoseconds lower than the block alone reads it, and should check hold
-inside the block at FF before it relies on the models alone.
+The block's worst hold slack inside it is +6.1 ps at FF in func and
++6.1 ps in shift (sign-off record run r17 of release 1.2, against
++2.3 ps in release 1.1). The flow repairs hold last on the same extraction
+that sign-off uses, to 6 ps. A chip that times the block flat, with its own
+clock driver at ``clk`` and its own neighbours' coupling, can read that
+margin a few picoseconds lower than the block alone reads it, and should
+check hold inside the block at FF before it relies on the models alone.
 
 ``rst_n`` (core) and ``presetn`` (APB) are active low, asserted
 asynchronously and released through synchronizers inside the block, so the

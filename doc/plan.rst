@@ -369,9 +369,9 @@ sign-off size check counts synthesized cells and passes.
 Power
 ~~~~~
 
-The workload at TT draws about 168 mW, of which the 16 SRAMs take 94.9 mW
-(their Liberty power, with 2.0 mW a macro added as the limits ask). The
-logic takes the rest, by group:
+The workload at TT draws about 159 mW in release 1.2, of which the 16 SRAMs
+take 94.9 mW (their Liberty power, with 2.0 mW a macro added as the limits
+ask). The logic takes the rest, by group:
 
 .. list-table::
    :header-rows: 1
@@ -379,32 +379,42 @@ logic takes the rest, by group:
    * - group
      - release 1.0 (mW)
      - release 1.1 (mW)
+     - release 1.2 (mW)
    * - clock tree, SLVT
      - 17.7
      - 17.8
-   * - flops (23 mW of it internal, 11.5 mW in the 5,421 flops clocked
-       every cycle)
+     - 12.6
+   * - flops (23 mW of it internal in release 1.1)
      - 26.0
      - 26.3
+     - 24.2
    * - repair buffers with their nets
      - 15.1
      - 14.4
+     - 13.1
    * - port buffers, hold buffers
      - 2.2
      - 1.8
+     - 2.0
    * - logic, clock gates and SRAM clock taps
      - 12.6
      - 12.6
+     - 12.4
    * - total logic
      - 73.6
      - 72.9
+     - 64.3
 
-Clock and flops are 60% of it. The I0 and I1 data registers (2,048 flops,
-4.7 mW) and the descriptor table (1.0 mW) are clocked every cycle, so
-clock gates on them are the largest saving left, and an RTL change. A tree
-that may use the x4f and x6f SLVT buffers at its leaves reads about 4 mW
-less in the project's estimate. Leakage is 0.45 mW of the logic and does not
-matter.
+Release 1.2 gates the clock of the I1 beat registers (1,168 flops) and of
+the descriptor fields (704 flops), which took a clock in every cycle, and
+its tree may use the x4f and x6f SLVT buffers where a cluster's load allows.
+Together they took 5.2 mW from the tree and 2.1 mW from the flops. The
+closing repair gives setup slack over 12 ps at SS to smaller and LVT cells,
+which took 1.8 mW more, mostly from the repair buffers. The release 1.2
+column is sign-off's record run on the release layout (record r17). The I0
+registers (1,152 flops) still take a clock in
+every cycle, since their enable would come from a port. Leakage is under
+0.5 mW of the logic and does not matter.
 
 Outline
 ~~~~~~~
@@ -595,10 +605,12 @@ pseudo-channel per cycle at 1.4 GHz matches a 5.6 Gb/s pin rate.
 Clock tree and hold
 ~~~~~~~~~~~~~~~~~~~
 
-The tree is built of SLVT buffers (a BUFx24 root, BUFx12f and BUFx16f
-below) on clusters of at most 24 sinks within 40 um, with its wires priced
-on M5. Its insertion delay is 287 to 320 ps at SS after placement, against
-400 to 427 ps for the same tree of LVT buffers. For most register pairs the
+The tree is built of SLVT buffers (a BUFx24 root, BUFx4f, BUFx6f, BUFx12f
+and BUFx16f below, sized by the tree builder to each cluster's load) on
+clusters of at most 24 sinks within 40 um, with its wires priced on M5. Its
+insertion delay is about 320 ps at SS after placement in release 1.2
+(287 to 320 ps with BUFx12f and BUFx16f alone in release 1.1), against 400
+to 427 ps for the same tree of LVT buffers. For most register pairs the
 launch and capture branches part at the first or second level, and the 5%
 derates act on everything below, so every 100 ps of insertion costs a
 register-to-register path about 10 ps. With the LVT tree the I3 loop was
@@ -627,24 +639,61 @@ clock late (1.05). The input path must itself cover:
 
 A plain port buffer and its wire give 15 to 20 ps at FF, so in release 1.0
 most of the 1,252 inputs on ``clk`` got one or two hold buffers, 1,907 of
-the 3,942 in the layout. The ports on a budget (``in_*``, ``desc_*``,
+the 3,942 in the layout. The capturing register's place above the mean is
+the part that the tree decides, so since release 1.2 a leaf buffer that
+clocks mostly input registers and sits later than 10 ps before the mean at
+FF is fed from one level higher, unless its registers would then come more
+than 28 ps ahead at either corner, 8 ps inside the port register bar of
+35.7 ps. With the smaller tree buffers this took the hold buffers on the
+input paths from 1,573 to 763 (record r16). The ports on a budget (``in_*``, ``desc_*``,
 ``apb_*``, and the ``drain_*`` and ``release_*`` outputs) therefore have the
 delay cell HB4xp67 as their port buffer, about 30 ps at FF, and only 668
 hold buffers remain on port paths. ``drain_req_*``, with the tightest input
-budget, keeps plain buffers. Clocking the input registers early would only
-move the same delay to the next stage, since ``i0_data`` is copied to
-``i1_data`` with no logic between them. Most of the other hold buffers
+budget, keeps plain buffers. The earlier input registers move part of the
+delay to the next stage, where ``i0_data`` is copied to ``i1_data`` with no
+logic between them: 497 hold buffers sit on those paths in release 1.2. Most of the other hold buffers
 (1,377 of 2,240) sit on the FIFO and replay entries, fed from the decoded
 entry or feeding the write-out register, behind their clock gates, where
 the same derates act on the tree below the branch point. At the same hold
 margin the shorter SLVT tree took the hold buffers from 3,704 to 3,362.
 
-The flow's last repair keeps 14 ps of hold at FF on its own extraction of
-the routed wires. Sign-off extracts the wires again with another extractor,
-which reads the clock nets of the deepest gated subtrees up to 12.4 ps
-slower. With a margin of 8 ps three FIFO-entry endpoints below such subtrees
-missed hold at sign-off by up to 2.2 ps. The larger margin adds 580 hold
-buffers.
+Sign-off extracts the routed wires with the kit's extractor, which keeps
+each straight wire as one resistor with its capacitance at the far end and
+so reads the long clock nets of the gated subtrees slower than the flow's
+extraction does (record r15). The flow's last stage therefore extracts the
+routed DEF as sign-off does, in an OpenROAD session, and repairs on that
+SPEF. The margins follow from the release targets and the timers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - ps
+     - derived from
+   * - closing hold, FF
+     - 6
+     - target +4.7, timers' difference 0.14, about 1 for the new cells'
+       routes
+   * - closing setup, SS
+     - 11
+     - target +9.6, the flow timer's largest optimism 0.8, about 1 for the
+       routes
+   * - closing power recovery, SS
+     - 12
+     - a picosecond over the setup margin, since a recovery that ends under
+       its own margin is taken back whole
+   * - ECO hold, FF, on the flow's extraction
+     - 8
+     - the median optimism of that extraction on the worst 200 hold ends
+       (8.3), so that the closing stage mends only the tail
+   * - ECO setup, SS, on the flow's extraction
+     - 20
+     - the largest setup optimism of that extraction (18.6, on an input
+       path)
+
+The closing stage runs two passes: the first recovers power and repairs
+setup and hold, and the second repairs both again on a new extraction,
+since the routes of about 12,000 resized cells cost 7 ps of setup.
 
 Test
 ----

@@ -1,6 +1,93 @@
 Ulundi-RCU release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the clock power taken at its cause and the
+FF hold margin won back at its cause. Its layout is that of commit 1561473
+(final DEF MD5 d829e29bebeabec9855ee719de147247), which the whole sign-off
+run with ``--record`` judged (record r17). It passed (SIGNOFF PASS,
+28 checks). The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a
+fresh clone of commit 5bfa789 with an empty build folder, was started after
+it and had not ended when this was written, so release 1.2 has no release
+run yet.
+
+Changes
+~~~~~~~
+
+* RTL: the I1 beat registers of each port (row, lane, slot and data, 1,168
+  flops in all) load only with a valid beat in I0, and the generation, base
+  and count of each descriptor slot (704 flops) only on the slot's write or
+  in reset, each behind the existing clock-gate wrapper. Nothing changed at
+  the ports. 217 clock gates and 20,632 gated flops, against 177 and 18,760.
+  The change's review is rows 19 to 26 of the design review.
+* The clock tree may use the x4f and x6f SLVT buffers, which the tree
+  builder sizes to each cluster's load.
+* Leaf buffers that clock mostly input registers are fed from one tree
+  level higher, within the port register bar, so that the input paths need
+  fewer hold buffers.
+* A closing stage after the ECO stage extracts the routed block as sign-off
+  does, recovers power on setup slack over 12 ps at SS, and repairs setup to
+  11 ps and hold to 6 ps on that SPEF, in two passes. The ECO stage's hold
+  margin is 8 ps in place of 14, and the global-route stage has no hold
+  repair of its own.
+* The ECO stage's port buffers keep the port on its own net, so that the
+  hand-off netlist and SPEF agree.
+
+Figures
+~~~~~~~
+
+From the record run on the layout of commit 1561473, against release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - placed cells, hold buffers
+     - 97,895, 2,240
+     - 98,535, 2,634
+   * - cell area
+     - 17,137 um2
+     - 16,582 um2
+   * - logic power at TT in the workload run
+     - 72.9 mW
+     - 64.3 mW (estimate)
+   * - setup WNS at SS, func and shift
+     - +9.6 ps, +401.9 ps
+     - +14.3 ps, +438.8 ps
+   * - hold WNS at FF, func and shift
+     - +2.3 ps, +2.3 ps
+     - +6.1 ps, +6.1 ps
+   * - port register skew at SS (bar 35.7 ps)
+     - 19.0 ps
+     - 32.6 ps
+   * - static IR drop, VDD and VSS, 2.0 mW per SRAM
+     - 2.58%, 2.73% (estimate)
+     - 2.60%, 2.38% (estimate)
+   * - SLVT share
+     - 14.9%
+     - 8.9%
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The placed cells (98,535) miss the release bound of 97,895 and the aim of
+  95,000, and are listed in the sign-off pending list.
+* The mutants check names a new survivor 111, which neither a test nor a
+  proof covers, since the bench is locked in this release. It is listed in
+  the sign-off pending list.
+* A chip that times the block flat should check hold inside it at FF (the
+  *Ulundi-RCU integration notes*, section Clocks and resets).
+* Sign-off's DRC deck checked 334 of the die's 703 windows, in the record
+  run and in three runs of the drc check alone with other seeds (record
+  r17). The other windows are not checked by the deck.
+* The limitations of releases 1.0 and 1.1 below still hold, but for the
+  figures above and the FF hold margin.
+
+
 Release 1.1
 -----------
 

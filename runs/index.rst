@@ -208,3 +208,13 @@ estimates.
      - 0
      - 98,536
      - 58.4%
+   * - *Whole sign-off run on the release 1.2 layout* (r17)
+     - 1561473
+     - sign-off (whole, ``--record``), SIGNOFF PASS
+     - func +14.3/+90.8/+126.0; shift +438.8/+519.7/+562.1 (SS/TT/FF)
+     - 0 everywhere
+     - func +15.1/+9.7/+6.1; shift +15.1/+9.7/+6.1 (SS/TT/FF)
+     - 41 edges
+     - 0
+     - 98,535
+     - 58.4%
