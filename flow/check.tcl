@@ -1,7 +1,16 @@
 set corners {SS FF}
 set clock_tree_built 1
-set wires extracted
 set free_scan_enable 0
+
+# The routed block is timed on the SPEF that the closing stage wrote with the
+# kit's extractor, as sign-off reads it. The flow's own extraction reads
+# setup up to 24 ps worse (record r15), which the closing stage's power
+# recovery leaves no room for.
+set wires spef
+set spef_file [file rootname $::env(FLOW_IN)].spef
+if {![file exists $spef_file]} {
+    error "no SPEF of the closing stage: $spef_file"
+}
 
 # CONSTRAINTS THAT MATCH NOTHING
 # The object queries count an empty answer while the constraints are read.
@@ -160,7 +169,7 @@ if {[file exists $reports/check_drc.rpt]} {
 dict set figures flow_router_drc $markers
 
 # SLACK
-# Setup and hold at both corners on extracted wires.
+# Setup and hold at both corners on the kit's extraction.
 proc corner_slack {corner side} {
     with_output_to_variable text { report_checks -path_delay $side -scenes $corner -group_path_count 1 -format end }
     set worst 1e9
