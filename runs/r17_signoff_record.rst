@@ -197,6 +197,20 @@ violations in judged rules, in 41 to 43 minutes.
 counts a window without M3 once for each run, so the count may be a few
 high. The other windows are not checked by the deck.
 
+After this run
+--------------
+
+``.ci/run`` ran in a fresh clone of commit 5bfa789 with an empty ``HOME``
+and no ``FLOW_HOME``: 8 steps passed and the flow check failed, at
+-30.1 ps of SS setup on the flow's own extraction, which reads setup up to
+24 ps worse than sign-off's and which the closing stage's power recovery
+leaves no room for. Its closing stage rebuilt the release layout exactly
+(DEF MD5 d829e29bebeabec9855ee719de147247). Commit ee19bd6 times the flow
+check on the closing stage's SPEF, as sign-off reads it (+12.5 ps setup,
++6.1 ps FF hold), and ``.ci/run`` in a fresh clone of that commit passed
+all 9 steps in 18.5 minutes, the equivalence of the closing netlist among
+them. No flow input changed, so the layout and this record stand.
+
 Not run or not covered
 ----------------------
 
