@@ -8,10 +8,10 @@ Release 1.2 is release 1.1 with the clock power taken at its cause and the
 FF hold margin won back at its cause. Its layout is that of commit 1561473
 (final DEF MD5 d829e29bebeabec9855ee719de147247), which the whole sign-off
 run with ``--record`` judged (record r17). It passed (SIGNOFF PASS,
-28 checks). The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a
-fresh clone of commit 5bfa789 with an empty build folder, was started after
-it and had not ended when this was written, so release 1.2 has no release
-run yet.
+28 checks). The release run on commit 5bfa789, made from a fresh clone with
+an empty build folder, rebuilt the same layout (final DEF of the same
+checksum), ended in SIGNOFF PASS with the release bars and reproduced the
+figures of the record run within 2% (record r18).
 
 Changes
 ~~~~~~~

@@ -218,3 +218,13 @@ estimates.
      - 0
      - 98,535
      - 58.4%
+   * - *Release run of release 1.2 from a fresh clone* (r18)
+     - 5bfa789 (layout of 1561473)
+     - sign-off (whole, ``--release``), SIGNOFF PASS
+     - func +14.3/+90.8/+126.0; shift +438.8/+519.7/+562.1 (SS/TT/FF)
+     - 0 everywhere
+     - func +15.1/+9.7/+6.1; shift +15.1/+9.7/+6.1 (SS/TT/FF)
+     - 41 edges
+     - 0
+     - 98,535
+     - 58.4%

@@ -14,19 +14,20 @@ stack cut to M1 to M7, at 1.4 GHz.
 
 ## Status
 
-**Release 1.2, signed off by the whole sign-off run; the release run is
-open.** Release 1.2 is release 1.1 with the clock power taken at its cause
-and the hold margin won back at its cause. The RTL gates the clock of two
-groups of registers that took a clock in every cycle, the tree may use
-smaller SLVT buffers, and the flow's last stage repairs on the parasitics
-that sign-off reads. Its layout (commit 1561473, final DEF MD5
-d829e29bebeabec9855ee719de147247) ended the whole sign-off run with
-`--record` in **SIGNOFF PASS** with 28 checks passed, in 1 hour 45 minutes
-with six jobs (record [r17](runs/r17_signoff_record.rst)), and
-`runs/signoff.csv` holds that run's figures. The release run, `make signoff
-SIGNOFF_FLAGS=--release` in a fresh clone of commit 5bfa789 with `build/`
-empty, was started after it and had not ended when this was written, so
-release 1.2 has no release run yet.
+**Release 1.2, signed off with the release bars.** Release 1.2 is release
+1.1 with the clock power taken at its cause and the hold margin won back at
+its cause. The RTL gates the clock of two groups of registers that took a
+clock in every cycle, the tree may use smaller SLVT buffers, and the flow's
+last stage repairs on the parasitics that sign-off reads. Its layout (commit
+1561473, final DEF MD5 d829e29bebeabec9855ee719de147247) ended the whole
+sign-off run with `--record` in **SIGNOFF PASS** with 28 checks passed
+(record [r17](runs/r17_signoff_record.rst)), and `runs/signoff.csv` holds
+that run's figures. The release run, `make signoff SIGNOFF_FLAGS=--release`
+in a fresh clone of commit 5bfa789 with `build/` empty, rebuilt the same
+layout and ended in **SIGNOFF PASS** with 29 checks passed, the record
+check finding every figure of `runs/signoff.csv` within 2% (record
+[r18](runs/r18_release.rst)). The figures below are those of both runs,
+which agree. `.ci/run` passes in a fresh clone of commit ee19bd6.
 
 Release 1.1 (layout of commit 3dc90d6, final DEF MD5
 8969b049b6236c23ef3a0464a6e8c662) is rebuilt by checking out commit 26ade94
@@ -111,8 +112,10 @@ Open and weak points:
 
 Every figure below comes from the release 1.2 layout of commit 1561473,
 judged by the sign-off run with `--record`
-([runs/r17_signoff_record.rst](runs/r17_signoff_record.rst)), unless its
-source says otherwise. Figures on paths through an SRAM rest on the
+([runs/r17_signoff_record.rst](runs/r17_signoff_record.rst)) and reproduced
+by the release run of commit 5bfa789
+([runs/r18_release.rst](runs/r18_release.rst)), unless its source says
+otherwise. Figures on paths through an SRAM rest on the
 typical-only view of `fakeram_256x128` and are estimates, and so are power
 and IR drop, which take the SRAM power as 2.0 mW a macro.
 
