@@ -209,6 +209,11 @@ at the ports changed, and every port, register and timing in this note holds
 as in release 1.1. The scan chains hold the same flops, in the order of the
 new layout.
 
+Release 1.3 adds the register ``ERR_FIRST`` at offset 0x018 (see `First
+error`_). Every port, every other register and every timing holds as in
+release 1.2. The new register's seven flops join one of the 16 ``clk``
+chains, so that chain is seven flops longer and the chain count stays 17.
+
 Ingress ports
 -------------
 
@@ -568,6 +573,10 @@ states, because the count depends on the ratio of the clocks.
      - ``SLOT_RELEASED``
      - RO
      - bit s set while slot s is RELEASED
+   * - 0x018
+     - ``ERR_FIRST``
+     - RW1C
+     - [0] ``VALID``, [6:4] ``KIND``, [10:8] ``PORT``, see `First error`_
    * - 0x020
      - ``BEATS_WRITTEN``
      - RO
@@ -643,6 +652,103 @@ An access ends with PSLVERR in these cases, and changes nothing:
 
 Unmapped accesses set no flag and are not counted.
 
+First error
+~~~~~~~~~~~
+
+``ERR_FIRST`` holds the first error event after it was last cleared, so that
+software can tell which error came first without racing the sticky bits of
+``ERR_STATUS``. While ``VALID`` is 0 the register takes the first event, and
+from then on it keeps it until it is cleared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - field
+     - meaning
+   * - ``VALID``
+     - 1 while the register holds an event; 0 after the core reset and after
+       a clear
+   * - ``KIND``
+     - the bit number in ``ERR_STATUS`` that the event sets (0 ``CREDIT`` to
+       7 ``HASH_BUSY``)
+   * - ``PORT``
+     - the ingress port (0 to 7) of a ``CREDIT``, ``BEAT_STALE`` or
+       ``BEAT_RANGE`` event, 0 for every other kind
+
+The other bits read as zero. While ``VALID`` is 0, ``KIND`` and ``PORT`` read
+as zero too.
+
+Capture. An event is captured at the same ``clk`` edge at which it sets its
+bit in ``ERR_STATUS``. That edge trails the event at the ports by a fixed
+number of cycles for each kind:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - kind
+     - event at the ports
+     - captured at edge
+   * - ``CREDIT``, ``BEAT_STALE``, ``BEAT_RANGE``
+     - the beat is sampled at edge n
+     - n+4
+   * - ``DESC_COUNT``, ``DESC_RANGE``
+     - the loader samples ``desc_ready`` high for the refused descriptor at
+       edge h
+     - h+1
+   * - ``DRAIN_STATE``, ``DRAIN_RANGE``
+     - the request is sampled at edge n
+     - n+3
+   * - ``HASH_BUSY``
+     - the core performs the refused ``HASH_MASK`` write at edge a
+     - a+1
+
+Events are ordered by their capture edges, not by their edges at the ports.
+For a beat sampled at edge n, a drain request sampled at edge m and a refused
+descriptor whose ``desc_ready`` is sampled at edge h, all with errors:
+
+* the drain error is captured first for m <= n, in the same cycle as the
+  beat error for m = n+1, and after it for m >= n+2;
+* the descriptor error is captured first for h <= n+2, in the same cycle for
+  h = n+3, and after it for h >= n+4;
+* the descriptor error and the drain error fall in one cycle for h = m+2.
+
+The edge a at which the core performs an APB access is not seen at the
+ports. It lies after the ``pclk`` edge that samples the first cycle of the
+access phase (``apb_psel`` and ``apb_penable`` high), and before the ``pclk``
+edge that samples ``apb_pready`` high. A ``HASH_BUSY`` and an error at the core ports whose
+capture edge falls in that window can therefore be captured in either order.
+
+Several events in one cycle. When more than one event is captured at one
+edge, the register takes the kind with the lowest bit number in
+``ERR_STATUS``, and for the beat kinds the lowest port among those with that
+kind. For example, a ``BEAT_STALE`` on port 1 and a ``CREDIT`` on port 6 in
+one cycle give ``KIND`` = 0 and ``PORT`` = 6.
+
+Clear. A write to 0x018 with ``apb_pstrb[0]`` set and ``apb_pwdata[0]`` = 1
+sets ``VALID`` to 0 at the edge a at which the core performs it. An event
+captured at that same edge is taken, so the register then holds it with
+``VALID`` = 1. An event captured before edge a is cleared, and the first
+event captured after it is taken. A write with ``apb_pstrb[0]`` low, or with
+``apb_pwdata[0]`` = 0, changes nothing. Writes to the other bits are ignored,
+and no write to 0x018 ends with PSLVERR. Clearing ``ERR_FIRST`` does not
+clear ``ERR_STATUS``, and clearing ``ERR_STATUS`` does not clear
+``ERR_FIRST``.
+
+Resets. ``ERR_FIRST`` is a core register. The core reset clears it to zero,
+and no event from before the reset is captured after it, because the ports
+ignore beats, descriptors and drain requests from the fall of ``rst_n`` to
+edge c2 and the pipelines are cleared. The APB reset alone keeps it, and an
+abandoned clear is either performed or not. Both resets together clear it.
+A clear racing a core reset ends with PSLVERR and has no effect, and the
+register is zero after the reset in any case.
+
+Offset 0x018 was unmapped in release 1.2. Reads and writes there now
+complete without PSLVERR. Every other offset is mapped or unmapped as
+before, and ``ERR_STATUS``, ``ERRORS`` and the other counters count exactly
+as in release 1.2.
+
 Resets
 ------
 
@@ -662,7 +768,8 @@ two resets can be asserted and released in any order and can overlap.
    * - ``rst_n``
      - every core register: the descriptor table (every slot FREE), the
        FIFOs and replay queues, the completion counters, the release queue,
-       the drain pipeline, ``HASH_MASK``, ``ERR_STATUS`` and the counters,
+       the drain pipeline, ``HASH_MASK``, ``ERR_STATUS``, ``ERR_FIRST``
+       and the counters,
        the core side of the APB handshake, and the bridge's request toggle
        and acknowledge synchronizer
      - the APB state machine, the SRAM contents
@@ -780,6 +887,11 @@ Requests that meet
        and its fields always belong to one cycle.
    * - an event and an ``ERR_STATUS`` clear in one cycle
      - The bit stays set.
+   * - several error events captured in one cycle
+     - ``ERR_FIRST`` takes the lowest ``ERR_STATUS`` bit, then the lowest
+       port.
+   * - an event captured in the cycle of an ``ERR_FIRST`` clear
+     - ``ERR_FIRST`` holds that event with ``VALID`` = 1.
    * - an APB write racing a core reset
      - PSLVERR, and no register keeps the write.
    * - an APB access racing an APB reset
