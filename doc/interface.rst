@@ -211,8 +211,10 @@ new layout.
 
 Release 1.3 adds the register ``ERR_FIRST`` at offset 0x018 (see `First
 error`_). Every port, every other register and every timing holds as in
-release 1.2. The new register's seven flops join one of the 16 ``clk``
-chains, so that chain is seven flops longer and the chain count stays 17.
+release 1.2. The new register's seven flops are stitched by location, like
+every other core flop, into the ``clk`` chain whose flops lie nearest, which
+grows by seven flops. The chain count stays 17, and the chain lengths are
+those of the stitched netlist.
 
 Ingress ports
 -------------
@@ -575,8 +577,9 @@ states, because the count depends on the ratio of the clocks.
      - bit s set while slot s is RELEASED
    * - 0x018
      - ``ERR_FIRST``
-     - RW1C
-     - [0] ``VALID``, [6:4] ``KIND``, [10:8] ``PORT``, see `First error`_
+     - W1C, RO
+     - [0] ``VALID`` (W1C), [6:4] ``KIND`` and [10:8] ``PORT`` (RO), see
+       `First error`_
    * - 0x020
      - ``BEATS_WRITTEN``
      - RO
@@ -655,10 +658,10 @@ Unmapped accesses set no flag and are not counted.
 First error
 ~~~~~~~~~~~
 
-``ERR_FIRST`` holds the first error event after it was last cleared, so that
-software can tell which error came first without racing the sticky bits of
-``ERR_STATUS``. While ``VALID`` is 0 the register takes the first event, and
-from then on it keeps it until it is cleared.
+``ERR_FIRST`` holds the first error event captured after it was last
+cleared, so that software can tell which error was captured first without
+racing the sticky bits of ``ERR_STATUS``. While ``VALID`` is 0 the register
+takes the first event, and from then on it keeps it until it is cleared.
 
 .. list-table::
    :header-rows: 1
@@ -667,8 +670,8 @@ from then on it keeps it until it is cleared.
    * - field
      - meaning
    * - ``VALID``
-     - 1 while the register holds an event; 0 after the core reset and after
-       a clear
+     - 1 while the register holds an event; 0 after the core reset and
+       after a clear, until the next event is captured
    * - ``KIND``
      - the bit number in ``ERR_STATUS`` that the event sets (0 ``CREDIT`` to
        7 ``HASH_BUSY``)
@@ -679,8 +682,9 @@ from then on it keeps it until it is cleared.
 The other bits read as zero. While ``VALID`` is 0, ``KIND`` and ``PORT`` read
 as zero too.
 
-Capture. An event is captured at the same ``clk`` edge at which it sets its
-bit in ``ERR_STATUS``. That edge trails the event at the ports by a fixed
+Capture. Every error event is captured, whether or not its ``ERR_STATUS``
+bit is already set. Its capture edge is the ``clk`` edge at which it sets,
+or would set, that bit, and it trails the event at the ports by a fixed
 number of cycles for each kind:
 
 .. list-table::
@@ -698,8 +702,8 @@ number of cycles for each kind:
        edge h
      - h+1
    * - ``DRAIN_STATE``, ``DRAIN_RANGE``
-     - the request is sampled at edge n
-     - n+3
+     - the request is sampled at edge m
+     - m+3
    * - ``HASH_BUSY``
      - the core performs the refused ``HASH_MASK`` write at edge a
      - a+1
@@ -715,39 +719,54 @@ descriptor whose ``desc_ready`` is sampled at edge h, all with errors:
 * the descriptor error and the drain error fall in one cycle for h = m+2.
 
 The edge a at which the core performs an APB access is not seen at the
-ports. It lies after the ``pclk`` edge that samples the first cycle of the
-access phase (``apb_psel`` and ``apb_penable`` high), and before the ``pclk``
-edge that samples ``apb_pready`` high. A ``HASH_BUSY`` and an error at the core ports whose
-capture edge falls in that window can therefore be captured in either order.
+ports. We call the access window the time after the ``pclk`` edge that
+samples the first cycle of the access phase (``apb_psel`` and ``apb_penable``
+high) and before the ``pclk`` edge that samples ``apb_pready`` high. Edge a
+and edge a+1 both fall in that window, because the acknowledge takes
+several ``clk`` and ``pclk`` edges to return. A ``HASH_BUSY`` and an error at
+the core ports whose capture edge falls in the access window of the refused
+write can therefore be captured in either order, and when both fall in one
+cycle the port error is taken by the order below.
 
 Several events in one cycle. When more than one event is captured at one
-edge, the register takes the kind with the lowest bit number in
+edge while ``VALID`` is 0, or at the edge of a clear, the register takes the kind with the lowest bit number in
 ``ERR_STATUS``, and for the beat kinds the lowest port among those with that
 kind. For example, a ``BEAT_STALE`` on port 1 and a ``CREDIT`` on port 6 in
 one cycle give ``KIND`` = 0 and ``PORT`` = 6.
 
 Clear. A write to 0x018 with ``apb_pstrb[0]`` set and ``apb_pwdata[0]`` = 1
-sets ``VALID`` to 0 at the edge a at which the core performs it. An event
-captured at that same edge is taken, so the register then holds it with
-``VALID`` = 1. An event captured before edge a is cleared, and the first
-event captured after it is taken. A write with ``apb_pstrb[0]`` low, or with
-``apb_pwdata[0]`` = 0, changes nothing. Writes to the other bits are ignored,
-and no write to 0x018 ends with PSLVERR. Clearing ``ERR_FIRST`` does not
+clears the whole register (``VALID``, ``KIND`` and ``PORT`` to 0) at the edge
+a at which the core performs it. An event captured at that same edge is
+taken, so the register then holds it with ``VALID`` = 1. An event captured
+before edge a is cleared, and the first event captured after it is taken. A
+write with ``apb_pstrb[0]`` low, or with ``apb_pwdata[0]`` = 0, changes
+nothing, and so do the other bits of a write. Clearing ``ERR_FIRST`` does not
 clear ``ERR_STATUS``, and clearing ``ERR_STATUS`` does not clear
 ``ERR_FIRST``.
+
+Seen from the ports, a clear whose access window holds the capture edges of
+some events leaves the register with any one of those events, or empty until
+the first event captured after the window. Which one is free. A read of
+``ERR_FIRST`` shows the register as it was before edge a, so an event
+captured in the read's access window may or may not be seen, while one
+captured before the window is always seen.
 
 Resets. ``ERR_FIRST`` is a core register. The core reset clears it to zero,
 and no event from before the reset is captured after it, because the ports
 ignore beats, descriptors and drain requests from the fall of ``rst_n`` to
-edge c2 and the pipelines are cleared. The APB reset alone keeps it, and an
-abandoned clear is either performed or not. Both resets together clear it.
-A clear racing a core reset ends with PSLVERR and has no effect, and the
-register is zero after the reset in any case.
+edge c2 and the pipelines are cleared. The APB reset alone keeps it. A clear
+that the APB reset abandons is either performed or not, and if performed, it
+is performed after the ``pclk`` edge that samples its access phase and
+before ``presetn`` rises, because the minimum reset length covers the
+crossing. It then acts as a clear in that window. Both resets together clear
+the register. A clear racing a core reset ends with PSLVERR and has no
+effect, and the register is zero after the reset in any case.
 
-Offset 0x018 was unmapped in release 1.2. Reads and writes there now
-complete without PSLVERR. Every other offset is mapped or unmapped as
-before, and ``ERR_STATUS``, ``ERRORS`` and the other counters count exactly
-as in release 1.2.
+Offset 0x018 was unmapped in release 1.2. Outside the core reset, no read
+or write of 0x018 ends with PSLVERR. During the core reset an access there
+ends with PSLVERR, as at every offset. Every other offset is mapped or
+unmapped as before, and ``ERR_STATUS``, ``ERRORS`` and the other counters
+count exactly as in release 1.2.
 
 Resets
 ------
@@ -887,7 +906,8 @@ Requests that meet
        and its fields always belong to one cycle.
    * - an event and an ``ERR_STATUS`` clear in one cycle
      - The bit stays set.
-   * - several error events captured in one cycle
+   * - several error events captured in one cycle while ``ERR_FIRST`` is
+       empty, or at its clear
      - ``ERR_FIRST`` takes the lowest ``ERR_STATUS`` bit, then the lowest
        port.
    * - an event captured in the cycle of an ``ERR_FIRST`` clear
