@@ -15,7 +15,7 @@ eco-equiv:
 	tclsh tools/equiv_netlist.tcl $(ECO_EQUIV_NETLIST) $(ECO_EQUIV_DIR)/in/net.v $(FLOW_TOP) scan_out
 	cp -r $(FLOW_RUN)/synth/stages $(ECO_EQUIV_DIR)/in/stages
 	cp -r $(ECO_RUN)/synth/stages $(ECO_EQUIV_DIR)/in/eco_stages
-	printf '%s\n' "input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]" \
+	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
 	    "verilog_design1_top: '$(FLOW_TOP)'" "verilog_design2_top: '$(FLOW_TOP)'" \
 	    "liberty_files: [$(shell echo $(EQUIV_LIBS) | sed "s/[^ ]*/'&'/g; s/ /, /g")]" \
 	    "mode: replace" "golden_x: free" "coarse_cells: true" "clock: [clk, pclk]" "control_rule: off" \
