@@ -17,6 +17,7 @@ include tools/tools.mk
 -include mk/scan.mk
 -include mk/handoff.mk
 -include mk/proof.mk
+-include mk/eco.mk
 
 # SIGN-OFF
 .PHONY: help lock test signoff early

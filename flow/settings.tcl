@@ -133,6 +133,12 @@ set eco_hold_margin 8
 set port_buffer_cell BUFx3_ASAP7_75t_SL
 set unbuffered_ports {clk pclk test_mode}
 
+# FUNCTIONAL ECO
+# Gates that the release 1.3 change brings into the released layout carry
+# this prefix, and its nets the same one.
+set patch_prefix eco13_
+set patch_isolation_buffer BUFx2_ASAP7_75t_L
+
 # CLOSING
 # The last repair times the kit's extraction, as sign-off reads it. Its
 # margins are the release targets (setup +9.6 ps at SS, hold +4.7 ps at FF)
