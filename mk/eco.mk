@@ -169,3 +169,38 @@ eco-views-check: $(eco_views_STAMP) $(views_STAMP)
 
 eco-handoff: eco-final eco-views eco-views-check
 	@echo "ECO hand-off views in $(ECO_VIEWS), layout in $(ECO_RUN)/patch_final"
+
+# PROOF OF THE FIRST-ERROR REGISTER
+# The register unit of the patched RTL beside a reference of ERR_FIRST, with
+# the clock gates held open. An event in the cycle of a clear cannot be told
+# from one a cycle later at the ports, so this rule rests on the proof. The
+# bad case, whose clear drops such an event, must fail it.
+ECO_PROOF := $(ECO_RUN)/proof
+ECO_PROOF_BAD := tests/cases/err_first_clear_late.patch
+ECO_PROOF_LIMIT_S ?= 900
+
+# eco_proof NAME, FOLDER OF rcu_regs.v
+define eco_proof
+rm -rf $(ECO_PROOF)/$(1)
+mkdir -p $(ECO_PROOF)/$(1)
+printf '%s\n' "[options]" "mode prove" "" "[engines]" "abc pdr" "" "[script]" \
+    "read_verilog -sv proof_clock_gate.v" "read_verilog -sv rcu_regs.v" \
+    "read_verilog -sv -formal proof_err_first.sv" "prep -flatten -top proof_err_first" "" "[files]" \
+    $(abspath scripts/proof_clock_gate.v) $(abspath $(2)/rcu_regs.v) $(abspath scripts/proof_err_first.sv) \
+    > $(ECO_PROOF)/$(1)/proof.sby
+cd $(ECO_PROOF)/$(1) && timeout $(ECO_PROOF_LIMIT_S) sby -f proof.sby > sby.log 2>&1; \
+    echo "$(1): $$(cat proof/status 2>/dev/null || echo no status)"
+endef
+
+.PHONY: eco-proof eco-proof-case
+eco-proof-case: $(eco_source_STAMP)
+	rm -rf $(ECO_PROOF)/bad_copy
+	mkdir -p $(ECO_PROOF)/bad_copy/rtl
+	cp $(ECO_SOURCE)/rtl/rcu_regs.v $(ECO_PROOF)/bad_copy/rtl/
+	patch -s -d $(ECO_PROOF)/bad_copy -p1 < $(ECO_PROOF_BAD) || { echo "$(ECO_PROOF_BAD) does not apply"; exit 2; }
+	$(call eco_proof,bad_case,$(ECO_PROOF)/bad_copy/rtl)
+	grep -qx 'FAIL.*' $(ECO_PROOF)/bad_case/proof/status
+
+eco-proof: eco-proof-case
+	$(call eco_proof,design,$(ECO_SOURCE)/rtl)
+	grep -qx 'PASS.*' $(ECO_PROOF)/design/proof/status
