@@ -5,6 +5,7 @@ export TMPDIR ?= /tmp
 
 BUILD := build
 SIGNOFF_CONFIG := signoff/rcu.toml
+ECO_SIGNOFF_CONFIG := signoff/rcu_eco.toml
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 
@@ -20,11 +21,12 @@ include tools/tools.mk
 -include mk/eco.mk
 
 # SIGN-OFF
-.PHONY: help lock test signoff early
+.PHONY: help lock test eco-test signoff early
 help:
 	@echo "make test      lock, design, bench, mutants and coverage through the sign-off command"
+	@echo "make eco-test  the same on the release 1.3 ECO configuration (patched RTL and bench)"
 	@echo "make ci        test, then the flow through detailed routing and its checks"
-	@echo "make signoff   every stage from a clean checkout to GDS, then the whole sign-off"
+	@echo "make signoff   the release 1.2 layout and the release 1.3 ECO on it, then the whole sign-off of both"
 	@echo "make model     the protocol models (outside CI)"
 	@echo "make model-witness  the pipeline model copy that must reach a grant of FIFO 1"
 	@echo "make mutant-proof  the proof of the survivor that changes no output (outside CI)"
@@ -35,15 +37,25 @@ lock:
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/test
 
+eco-test: eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/eco_test
+
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/rcu/detail_place/rcu.def --out $(BUILD)/signoff/early
 
-signoff: route final handoff checks scan-check bench bench-four-state bench-four-state-case bench-wait-case mutant-proof
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcu
+# Both configurations run, one after the other, even when the first fails.
+SIGNOFF_PREREQUISITES := route final handoff checks scan-check bench bench-four-state bench-four-state-case \
+    bench-wait-case mutant-proof eco-final eco-handoff eco-scan-check eco-bench eco-four-state eco-proof eco-arrivals
+signoff: $(SIGNOFF_PREREQUISITES)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcu || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcu_eco || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one run shows every miss.
-CI_STEPS := test check-cases views-check-bad route flow-check early check-floorplan scan-check equiv
+CI_STEPS := test check-cases views-check-bad route flow-check early check-floorplan scan-check equiv \
+    eco-test eco-proof eco-route eco-flow-check eco-equiv
 
 .PHONY: ci
 ci:

@@ -204,3 +204,16 @@ eco-proof-case: $(eco_source_STAMP)
 eco-proof: eco-proof-case
 	$(call eco_proof,design,$(ECO_SOURCE)/rtl)
 	grep -qx 'PASS.*' $(ECO_PROOF)/design/proof/status
+
+# BENCH ON THE PATCHED COPY
+# The released bench targets, pointed at the patched RTL and bench.
+ECO_BENCH = $(MAKE) --no-print-directory BENCH_DIR=$(ECO_RUN)/bench BENCH_INCLUDE=$(ECO_SOURCE) \
+    BENCH_RTL="$(wildcard $(ECO_SOURCE)/rtl/*.v)" BENCH_FILES="$(ECO_SOURCE)/tb/rcu_ref.sv $(ECO_SOURCE)/tb/rcu_tb.sv"
+
+.PHONY: eco-bench eco-four-state
+eco-bench: $(eco_source_STAMP)
+	rm -rf $(ECO_RUN)/bench/obj
+	$(ECO_BENCH) bench
+
+eco-four-state: $(eco_source_STAMP)
+	$(ECO_BENCH) bench-four-state
