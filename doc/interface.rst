@@ -287,9 +287,27 @@ and only the first failure is flagged.
      - written into the store and counted
 
 A duplicate beat index is not detected. It is written and counted again, so
-the slot can reach its count and be released with a beat missing, and the
-late beat is then dropped as stale. Sending each index once is the sender's
-obligation.
+the slot can reach its count and be released with a beat missing. Sending
+each index once is the sender's obligation.
+
+The written count takes the beats of a slot in the order in which they are
+written into the store, and a RELEASED slot never changes it. ``SLOT_STATE``
+therefore shows the expected count after the release, or more if other beats
+of the slot were written in the same cycle as the one that completed it. A
+beat that meets no bank conflict, no drain reservation and no older beat
+queued on its port is written a fixed number of cycles after it is sampled,
+so such beats are written in the order in which they are sampled. A beat of
+the tile that comes after the one completing the count has one of two
+outcomes:
+
+* If it passed its check before the release, it is still written into the
+  store and counted in ``BEATS_WRITTEN``. It sets no flag, is not counted in
+  ``BEATS_DROPPED``, and neither changes the written count nor releases the
+  slot again. Its write can come after the release, so a row requested soon
+  after the release may return the lane's earlier data. If the slot is freed
+  and armed again before that write, the beat may be counted into the new
+  tile.
+* If it is checked after the release, it is dropped as stale.
 
 Descriptor port
 ---------------
@@ -774,7 +792,9 @@ Requests that meet
        request, because the drain fixes h(R) no later than the freeing of the
        slot, so its lanes are in order.
    * - a duplicate beat index
-     - Written and counted again. The sender must not send one.
+     - Written and counted again, so the slot can be released with a beat
+       missing, which is then written uncounted or dropped (see `Beat
+       checks`_). The sender must not send one.
    * - a drain or release and an APB read of the same slot state
      - The read shows the state before or after the change (order free),
        and its fields always belong to one cycle.
