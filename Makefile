@@ -37,7 +37,7 @@ test:
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/rcu/detail_place/rcu.def --out $(BUILD)/signoff/early
 
-signoff: route final handoff checks scan-check bench bench-four-state bench-four-state-case bench-wait-case mutant-proof
+signoff: route final handoff checks scan-check bench bench-four-state bench-four-state-case bench-wait-case bench-mutant-case mutant-proof
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcu
 
 # CONTINUOUS INTEGRATION

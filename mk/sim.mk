@@ -8,7 +8,7 @@ BENCH_FILES   := tb/rcu_ref.sv tb/rcu_tb.sv
 BENCH_RUNS    := tests/cases/bench_runs.txt
 BENCH_LIMIT_S ?= 120
 
-.PHONY: bench bench-build bench-one bench-four-state bench-four-state-case bench-wait-case
+.PHONY: bench bench-build bench-one bench-four-state bench-four-state-case bench-wait-case bench-mutant-case
 
 bench-build: $(SIM_BENCH_BIN)
 
@@ -91,4 +91,23 @@ bench-wait-case: $(SIM_BENCH_BIN)
 	  echo "wait check failed on runs of three: $$(grep -m1 'without a grant' $(WAIT_CASE_LOG))"; \
 	else \
 	  echo "wait check missed runs of three"; exit 1; \
+	fi
+
+# The errors run must fail on a copy of the RTL that holds survivor 111 of the mutants check, in
+# which slot 28 counts a beat written after its release. The target passes when the run fails.
+MUTANT_CASE_DIR   = $(BENCH_DIR)/mutant_111
+MUTANT_CASE_PATCH = tests/cases/mutant_counting_unarmed.patch
+MUTANT_CASE_LOG   = $(MUTANT_CASE_DIR)/errors.log
+
+bench-mutant-case:
+	rm -rf $(MUTANT_CASE_DIR)
+	mkdir -p $(MUTANT_CASE_DIR)/copy/rtl
+	cp $(BENCH_RTL) $(MUTANT_CASE_DIR)/copy/rtl/
+	@patch -s -d $(MUTANT_CASE_DIR)/copy -p1 < $(MUTANT_CASE_PATCH) || { echo "$(MUTANT_CASE_PATCH) does not apply to rtl/"; exit 2; }
+	@$(MAKE) --no-print-directory bench-one BENCH_DIR=$(MUTANT_CASE_DIR) TEST=+test=errors \
+	  BENCH_RTL="$(addprefix $(MUTANT_CASE_DIR)/copy/rtl/,$(notdir $(BENCH_RTL)))" > $(MUTANT_CASE_LOG) 2>&1 || true
+	@if grep -q '^BENCH FAIL' $(MUTANT_CASE_LOG) && grep -q 'release of slot 28' $(MUTANT_CASE_LOG); then \
+	  echo "errors run failed on $(MUTANT_CASE_PATCH): $$(grep -m1 '^ERROR' $(MUTANT_CASE_LOG))"; \
+	else \
+	  echo "errors run missed $(MUTANT_CASE_PATCH): $$(grep -E '^BENCH|%Error' $(MUTANT_CASE_LOG) | tail -1)"; exit 1; \
 	fi

@@ -146,6 +146,7 @@ package rcu_ref;
     int unsigned tiles_released;
     int unsigned rows_drained;
     int unsigned errors;
+    bit duplicates_sent;                   // set while a test breaks the send-once rule on purpose
 
     function new();
       core_reset();
@@ -165,6 +166,7 @@ package rcu_ref;
       end
       hash_mask = '0;
       err_status = '0;
+      duplicates_sent = 0;
       clear_counters();
     endfunction
 
@@ -263,13 +265,16 @@ package rcu_ref;
         BEAT_STALE:  flag(ERR_BEAT_STALE);
         BEAT_RANGE:  flag(ERR_BEAT_RANGE);
         default: begin
-          if (beat_present[s][k])
+          if (beat_present[s][k] && !duplicates_sent)
             report_error($sformatf("bench sent beat %0d of slot %0d twice", k, s));
           beat_present[s][k] = 1;
           beat_data[s][k] = value;
-          written[s]++;
           beats_written++;
-          last_write_edge[s] = edge_index;
+          // Once a duplicate has completed the count, a later beat is written but not counted.
+          if (written[s] < count[s]) begin
+            written[s]++;
+            last_write_edge[s] = edge_index;
+          end
         end
       endcase
       if (fate != BEAT_WRITTEN)

@@ -456,6 +456,27 @@
     wait_state(4, RELEASED);
     wait_until_idle();
 
+    // A duplicate of beat 0 completes slot 28 while beat 1, sampled one cycle later, is still on
+    // its way. Beat 1 is written after the release, and must neither count nor release again.
+    model.duplicates_sent = 1;
+    load(28, 3, 160, 2, TRAFFIC_NONE);
+    wait_loaded();
+    push_beat(0, 28, 0, KIND_WRITE);
+    push_gap(1);
+    push_beat(1, 28, 0, KIND_WRITE);
+    push_gap(2);
+    push_gap(2);
+    push_beat(2, 28, 1, KIND_WRITE);
+    wait_state(28, RELEASED);
+    wait_until_idle();
+    check_slot_registers(28);
+    apb_check(REG_BEATS_WRITTEN);
+    apb_check(REG_BEATS_DROPPED);
+    apb_check(REG_ERR_STATUS);
+    drain_now(28, 0, 1);
+    wait_until_idle();
+    model.duplicates_sent = 0;
+
     // Refused drain requests. None of them frees its slot.
     load(5, 1, 140, 32, TRAFFIC_NONE);
     wait_loaded();
