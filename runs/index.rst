@@ -228,3 +228,14 @@ estimates.
      - 0
      - 98,535
      - 58.4%
+   * - *Mutant survivor 111* (r19)
+     - e9afd05
+     - bench, coverage and mutants checks alone, with the RTL and layout
+       unchanged
+     - as release 1.2
+     - as release 1.2
+     - as release 1.2
+     - 41 edges
+     - 0
+     - 98,535
+     - 58.4%

@@ -71,20 +71,22 @@ Open and weak points:
   `signoff/pending`. The 40 new clock gates take 254 more tree buffers, and
   the new paths from the ungated I0 registers into the gated I1 registers
   take 497 hold buffers.
-- The mutants check names a new survivor 111 (`slot_armed[s] & ~arm_q[s]`
-  stuck at 1 in the counting term of one completion counter), a new draw
-  after the RTL change. It changes the counters only for beats to a slot
-  that is not armed, which the ingress drops as stale, so the bench cannot
-  see it. The bench is locked in this release, so the survivor has neither
-  a test nor a proof and is listed in `signoff/pending`. Survivor 109 (111
-  in release 1.1) is proved to change no output (`make mutant-proof`).
+- The release run of release 1.2 left a new survivor 111
+  (`slot_armed[s] & ~arm_q[s]` stuck at 1 in the counting term of one
+  completion counter). A duplicate beat index can complete a slot while
+  another beat of the tile is still on its way, and that beat's grant then
+  reaches a released slot. The `errors` run now sends that sequence and
+  fails on the mutant (record [r19](runs/r19_survivor_111.rst),
+  `make bench-mutant-case`). Survivor 109 (111 in release 1.1) is proved to
+  change no output (`make mutant-proof`).
 - The port register skew at SS is 32.6 ps against the bar of 35.7 ps
   (19.0 ps in release 1.1). The input registers now sit ahead of the mean
   clock arrival, which saves hold buffers on the input paths, and
   `i0_tag[14]` of port 3 is the earliest. A tree change that moves the port
   registers by 3 ps more would fail the clocks check.
-- The mutants check catches 18 of 20 control mutants (90%, at least 70%),
-  against 19 of 20 in release 1.1.
+- The mutants check caught 18 of 20 control mutants (90%, at least 70%) in
+  the release run of release 1.2, and catches 19 of 20 with the bench of
+  record r19.
 - Every path through an SRAM, and the power and IR figures, rest on the
   typical-only view of `fakeram_256x128` and are estimates.
 - A chip that times the block flat, with its own clock driver and
