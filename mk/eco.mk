@@ -19,8 +19,8 @@ $(eco_source_STAMP):
 
 # SYNTHESIS OF THE PATCHED RTL
 # The same script and settings as the release netlist, on the patched copy.
-eco_synth_HASH := $(call content_hash,$(ECO_PATCHES) $(RTL_FILES) $(SDC_FILES) $(IMPL_TOOL_INPUTS),\
-    $(eco_source_HASH) NUM_BANKS=$(NUM_BANKS) $(FLOW_SDC) $(SETTINGS_BASE) $(call settings_hash,SYNTHESIS) $(IMPL_TOOL_WORDS))
+eco_synth_HASH := $(call content_hash,eco/rtl.patch $(RTL_FILES) $(SDC_FILES) $(IMPL_TOOL_INPUTS),\
+    eco/rtl.patch NUM_BANKS=$(NUM_BANKS) $(FLOW_SDC) $(SETTINGS_BASE) $(call settings_hash,SYNTHESIS) $(IMPL_TOOL_WORDS))
 eco_synth_STAMP := $(ECO_RUN)/synth/stamp.$(eco_synth_HASH)
 eco_synth_NETLIST := $(ECO_RUN)/synth/$(FLOW_TOP).v
 $(eco_synth_STAMP): | $(eco_source_STAMP) $(TECH_STAMP)
