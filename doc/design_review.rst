@@ -316,6 +316,113 @@ not kept. The runs named in the table are the lasting cover.
        repair covers the rest.
      - sign-off ``slack`` (hold at FF in func and shift)
 
+First-error register of release 1.3
+------------------------------------
+
+Release 1.3 adds ``ERR_FIRST`` at offset 0x018 as an ECO on the release 1.2
+layout (see the *Ulundi-RCU interface*, section First error). Its
+specification was read against the requirements alone before the patch was
+written, with several errors in one cycle, an error in the cycle of the
+clear, each reset alone in mid-traffic, an access in the first cycle after
+each reset, an access racing the core reset and scan shift through the new
+flops worked edge by edge. Rows 27 to 34 are its findings, and rows 35 and 36
+were found while the bench was written from the fixed text. The capture
+delays and the port orders derived from them were recomputed and found
+right, and so were a refused ``HASH_MASK`` write followed by a read, the
+resets table and the unmapped offsets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 27
+     - A clear of 0x018 whose access phase is sampled at p1 after ``rst_n``
+       falls. The text said that no access to 0x018 ends with PSLVERR and
+       also that a clear racing the core reset does.
+     - medium
+     - PSLVERR only during the core reset, as at every offset.
+     - ``+test=core_reset`` (the first access after each reset is a read,
+       a clear or a write of 0), ``+test=reset_sweep`` (a clear against
+       each reset kind in each of 36 cycles of the transfer)
+   * - 28
+     - ``CREDIT`` on port 3 is captured, ``ERR_FIRST`` alone is cleared, and
+       ``CREDIT`` comes again on port 5. The bit is already set, so the
+       event had no capture edge by the text.
+     - medium
+     - Every event is captured at the edge at which it sets, or would set,
+       its bit.
+     - ``+test=errors`` (every kind on every port with ``ERR_STATUS`` left
+       set), ``make eco-proof``
+   * - 29
+     - Two beat errors captured inside the access window of a clear. The
+       outcome was tied to the edge a, which is not seen at the ports, and
+       the same held for a read.
+     - medium
+     - The outcomes at the ports are stated: any one of the window's
+       events, or empty until the first event after it. A read shows the
+       register before edge a.
+     - ``+test=registers`` (a clear swept through 48 offsets against a beat
+       error, both outcomes seen inside the window)
+   * - 30
+     - A clear abandoned by ``presetn`` 2 ns into its access. The window in
+       which it may act had no end.
+     - medium
+     - If performed, it acts after its access phase and before ``presetn``
+       rises.
+     - ``+test=apb_reset`` (eight abandoned clears, and an error sent after
+       the reset is never cleared)
+   * - 31
+     - ``HASH_BUSY`` is captured at a+1, which the text allowed to fall after
+       the window, where it could tie with a later beat error.
+     - low
+     - Both a and a+1 lie in the window, and a tie goes to the port error.
+     - ``+test=errors`` (a refused mask write racing a drain error across
+       the whole write)
+   * - 32
+     - A write of 0x70 with ``pstrb[0]``. RW1C read as if ``KIND`` could be
+       cleared by its own bits.
+     - low
+     - ``VALID`` is W1C and clears the whole register, ``KIND`` and ``PORT``
+       are RO.
+     - ``+test=registers`` (the clear at each byte address, writes that
+       must change nothing)
+   * - 33
+     - The chain that takes the seven flops was not named, so the shift
+       check could not know its length.
+     - low
+     - Stitched by location like every core flop, with chain lengths taken
+       from the stitched netlist.
+     - ``make eco-scan-check`` (17 chains, one of them 7 flops longer)
+   * - 34
+     - Wording: "first" where the first captured is meant, ``VALID`` after a
+       clear with an event of the same edge, the drain edge named n in the
+       table and m in the text.
+     - low
+     - Text fixed.
+     - none needed
+   * - 35
+     - A clear that drops an event captured at its own edge behaves at the
+       ports exactly like a correct clear performed one edge later, so no
+       bench run can catch it.
+     - medium
+     - The rule is proved on the register unit against a reference, and a
+       copy whose clear drops the event fails the proof.
+     - ``make eco-proof``
+   * - 36
+     - A beat on port 6 sampled one edge before the sender samples a credit
+       pulse was taken without a flag. When a pulse counts as held was not
+       stated.
+     - low
+     - The interface states that the block counts a pulse one edge early.
+       Unchanged RTL.
+     - ``+test=errors`` (the credit-less beat is sent just after a pulse is
+       spent)
+
 Checked without a fault
 -----------------------
 

@@ -257,6 +257,9 @@ cycle of ``in_credit[p]`` high, so a port gets at most one credit per cycle.
   counted, and the pulses leave one per cycle while the count is not zero.
 * A beat sent while the sender holds no credit is a credit violation. It is
   dropped, ``ERR_STATUS.CREDIT`` is set, and no credit is returned for it.
+  The block counts a pulse as held one edge early: a beat sampled at the
+  edge before the sender samples a pulse is taken with that pulse's credit
+  and is not flagged.
 * While ``rst_n`` is low the sender holds its credit count at zero. The
   senders take ``rst_n`` as their own credit reset.
 * After ``rst_n`` rises the block owes 8 credits to every port. The first
