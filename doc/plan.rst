@@ -927,6 +927,106 @@ case fails at cycle 4 on the miter's output compare. The whole target takes
 about 13 minutes, 11 of them in the induction of the survivor, so it runs
 outside CI.
 
+Functional ECO of release 1.3
+-----------------------------
+
+Release 1.3 adds the register ``ERR_FIRST`` (see the *Ulundi-RCU interface*,
+section First error) as an ECO on the release 1.2 layout, as a block owner
+does once the netlist has gone to the chip. ``rtl/``, ``tb/`` and the stage
+scripts of release 1.2 stay as they are, so ``make final`` still rebuilds the
+released layout with the same DEF. The change is a patch of the register
+unit and its read mux (``eco/rtl.patch``) and a patch of the reference model
+and bench (``eco/tb.patch``), which make applies to a copy in
+``build/eco/source``.
+
+Method
+~~~~~~
+
+No tool computes a functional patch, so we find the changed registers and
+bring their cones in ourselves:
+
+#. The patched copy is synthesized with the released script and settings.
+#. ``scripts/eco_cones.py`` simulates the released and the patched netlist
+   on the same 65,536 random words at every register output and input port,
+   and takes every register, SRAM or clock-gate input and output port whose
+   words differ as changed. Synthesis restructures the whole netlist on any
+   change (11,657 ends differ in structure), so a structural compare would
+   take far too much. The simulation finds 16 ends: the 7 new flops, 7 bits
+   of the control read register, its select flop and the bridge's error
+   flop (offset 0x018 is now mapped). Ends that agree are taken as
+   unchanged, and the equivalence of the result against the patched RTL
+   proves it.
+#. The stage ``patch_netlist`` copies the fan-in cone of each changed end
+   from the patched netlist, down to register outputs and ports, under the
+   prefix ``eco13_``. Each net of the released layout that feeds the new
+   gates does so through a new buffer beside its driver, so its own paths
+   see one small load more. Without these buffers the read-mux paths from
+   the bridge's address lost 75 ps at SS. The old cones' gates that drive
+   nothing are removed.
+#. The new flops become scan flops, join the ``clk`` chain ahead of the
+   nearest scan flop on an ungated leaf, and hang on the nearest ungated
+   leaf of the tree, which is not rebuilt.
+#. Every start cell is locked and the new cells are legalized into free
+   sites. The nets whose pins changed lose their wires and are routed again.
+#. The stage ``patch_timing`` extracts the routed block as sign-off does and
+   repairs setup to 11 ps and hold to 6 ps, the margins of the release's
+   closing stage, with every start cell marked don't-touch. New buffers may
+   isolate a start cell's net, but no start cell is resized or moved. The
+   repair's own cells are renamed to the prefix.
+#. The stage ``patch_final`` fills the rows and writes the GDS and the
+   netlist, and the hand-off views are written from it.
+
+Bounds
+~~~~~~
+
+The [frozen] table of ``signoff/rcu_eco.toml`` keeps ports, pins, pin order,
+outline, placement and clock tree against the release 1.2 DEF, with the 18
+removed gates and the 7 new flops (new sinks of the tree) under ``except``.
+The bounds of its goals follow from the patch and from its trial route
+(record r20):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - figure
+     - bound
+     - derivation
+   * - ``cells_added``
+     - 440
+     - 285 cone gates, 7 flops and 121 isolation buffers make 413, and the
+       trial repair added 12; the rest is room for the repair
+   * - ``cells_removed``
+     - 18
+     - the gates of the old cones, exactly
+   * - ``cells_resized``
+     - 0
+     - start cells are don't-touch in the repair
+   * - ``cells_moved``
+     - 0
+     - start cells are locked in legalization
+   * - ``nets_rerouted``
+     - 860
+     - 582 nets change pins; the trial route rerouted 782 nets in all, and
+       the bound is 10% over it
+
+The router also reroutes neighbours of the changed nets, among them five
+leaf nets of the clock tree. We did not hold the other nets' wiring, and
+bound their number instead. ``make eco-arrivals`` compares the clock
+arrival at every register before and after: at SS the median moves by
+0.1 ps and the largest by 7.1 ps (``g_port[2].u_ingress.data_pointer[2]``),
+at FF by 5.0 ps, from the rerouted leaves and the coupling of the new wires.
+
+CI time
+~~~~~~~
+
+CI adds the ECO configuration's lock, design, bench, mutants and coverage
+(5.4 minutes), the proof of ``ERR_FIRST`` (under a minute), the release's
+finish stage that the ECO starts from (about 1.3 minutes), the ECO stages
+through detailed routing (4.1 minutes, 3.2 of them in ``patch_timing``), the
+flow check and the equivalence (under a minute together). Release 1.2's CI
+took 18.5 minutes, so CI now takes about 30 minutes.
+
 Risks
 -----
 

@@ -215,5 +215,21 @@ eco-bench: $(eco_source_STAMP)
 	rm -rf $(ECO_RUN)/bench/obj
 	$(ECO_BENCH) bench
 
+# The simulator of the four-state runs finds an include beside the working
+# folder first, so these runs start inside the patched copy.
 eco-four-state: $(eco_source_STAMP)
-	$(ECO_BENCH) bench-four-state
+	mkdir -p $(ECO_RUN)/bench
+	@failed=0; \
+	for test in $(FOUR_STATE_RUNS); do \
+	  log=$(abspath $(ECO_RUN))/bench/four_state.$$test.log; \
+	  rc=0; \
+	  ( cd $(ECO_SOURCE) && timeout $(BENCH_LIMIT_S) \
+	    $(call SIM_FOUR_STATE,$(patsubst $(ECO_SOURCE)/%,%,$(wildcard $(ECO_SOURCE)/rtl/*.v))) \
+	    +test=$$test +period_ns=0.714 ) > $$log 2>&1 || rc=$$?; \
+	  if [ $$rc -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q 'unknown control output' $$log; then \
+	    echo "pass  four-state $$test"; \
+	  else \
+	    failed=1; echo "FAIL  four-state $$test (exit $$rc)  $$(grep -m1 '^ERROR' $$log)"; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
