@@ -45,7 +45,7 @@ early:
 
 # Both configurations run, one after the other, even when the first fails.
 SIGNOFF_PREREQUISITES := route final handoff checks scan-check bench bench-four-state bench-four-state-case \
-    bench-wait-case bench-mutant-case mutant-proof eco-final eco-handoff eco-scan-check eco-bench eco-four-state eco-proof eco-arrivals
+    bench-wait-case bench-mutant-case mutant-proof eco-final eco-handoff eco-scan-check eco-bench eco-four-state eco-proof eco-arrivals eco-picture
 signoff: $(SIGNOFF_PREREQUISITES)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcu || status=1; \

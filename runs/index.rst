@@ -239,3 +239,15 @@ estimates.
      - 0
      - 98,535
      - 58.4%
+   * - *Functional ECO of release 1.3*, trial D (r20)
+     - 89a931c (on the layout of 1561473)
+     - ECO stages through GDS; frozen, structure, crossings, slack and
+       electrical checks alone
+     - func SS +11.3 on the kit's extraction (trials A to C: -149.8, -74.5,
+       -30.2 on the flow's)
+     - 0
+     - func FF +6.1 on the kit's extraction
+     - not rerun
+     - 0
+     - 98,942
+     - 58.5%
