@@ -401,3 +401,26 @@ cannot parse. It reads:
 
 ``make views-check-bad`` shows that the check fails on the committed
 constraints' form, an SDC that sources the helper by its path.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the register ``ERR_FIRST`` at APB offset 0x018 (see the
+*Ulundi-RCU interface*, section First error) as an ECO on the release 1.2
+layout. No port, pin, side or timing budget changes, and software that
+never reads 0x018 sees the block of release 1.2, except that an access to
+0x018 no longer ends with PSLVERR.
+
+* The abstract is unchanged. ``make eco-views-check`` compares the ECO's
+  LEF with the released one, line by line apart from the writer's header.
+* The Liberty models, the netlist, the SPEF and the hand-off SDC are
+  renewed from the ECO layout. ``make eco-handoff`` builds them into
+  ``build/eco/views`` and reads them back as for the released views, and the
+  layout is ``build/eco/patch_final/rcu.def`` and ``rcu.gds``.
+* The seven new flops are scan flops on ``clk``. They join chain 14, which
+  grows from 1,511 to 1,518 flops, so the tester's patterns for that chain
+  change; the other 16 chains keep their length and order. The chain order
+  of the ECO is ``build/eco/patch_netlist/chains.txt``.
+* The new flops hang on existing leaves of the ``clk`` tree, and the tree
+  was not rebuilt. The clock arrival at the released registers moves by
+  0.1 ps at the median and by at most 7.1 ps at SS (record r20).

@@ -26,6 +26,15 @@ proc take_picture {} {
     gui::set_display_controls "Misc/Instances/Blockages" visible true
     gui::set_display_controls "Misc/Detailed view" visible true
     gui::set_display_controls "Blockages/*" visible true
+
+    # Cells of a change are highlighted over the macros and the outline alone.
+    if {[info exists ::env(FLOW_PICTURE_CELLS)]} {
+        gui::set_display_controls "Instances/StdCells/*" visible false
+        gui::set_display_controls "Instances/Physical/*" visible false
+        foreach pattern $::env(FLOW_PICTURE_CELLS) {
+            select -type Inst -name $pattern -highlight 0
+        }
+    }
     save_image -width $::env(FLOW_PICTURE_WIDTH) $::env(FLOW_PICTURE)
 }
 gui::show take_picture false

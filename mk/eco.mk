@@ -245,8 +245,8 @@ eco-picture: $(patch_final_STAMP)
 	    $(PICTURE_RUN) > $(ECO_RUN)/patch_final/picture.log 2>&1 \
 	    || { tail -20 $(ECO_RUN)/patch_final/picture.log; exit 1; }
 	$(FLOW_ENV) FLOW_DEF=$(abspath $(ECO_RUN)/patch_final/$(FLOW_TOP).def) \
-	    FLOW_PICTURE=$(abspath $(ECO_RUN)/patch_final/$(FLOW_TOP)_change.png) FLOW_PICTURE_WIDTH=800 \
+	    FLOW_PICTURE=$(abspath $(ECO_RUN)/patch_final/$(FLOW_TOP)_change.png) \
+	    FLOW_PICTURE_SUPPLY=false FLOW_PICTURE_WIRES=false FLOW_PICTURE_WIDTH=800 \
 	    FLOW_PICTURE_CELLS="$(PATCH_PREFIX)* u_regs.first_*" \
-	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/eco_picture.tcl \
-	    > $(ECO_RUN)/patch_final/picture_change.log 2>&1 \
+	    $(PICTURE_RUN) > $(ECO_RUN)/patch_final/picture_change.log 2>&1 \
 	    || { tail -20 $(ECO_RUN)/patch_final/picture_change.log; exit 1; }
