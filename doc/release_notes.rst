@@ -1,6 +1,101 @@
 Ulundi-RCU release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 adds the first-error register ``ERR_FIRST`` at APB offset 0x018
+as a functional ECO on the release 1.2 layout, and kills the mutant
+survivor that release 1.2 left without a test. ``rtl/`` and the release's
+stage scripts are unchanged, the bench gains only the survivor's test, and
+``make final`` still rebuilds the release 1.2 layout (final DEF MD5
+d829e29bebeabec9855ee719de147247). The ECO layout is that of commit 89a931c
+(final DEF MD5 631d1340854c16b9301a503f18a08435), which the whole sign-off
+run of its own configuration with ``--record`` passed (SIGNOFF PASS, 29
+checks, record r21). No release run from a fresh clone has been made for
+release 1.3.
+
+Changes
+~~~~~~~
+
+* Interface: ``ERR_FIRST`` holds the first error captured after it was
+  cleared, with its kind and, for the beat errors, its port. Offset 0x018 no
+  longer ends with PSLVERR outside the core reset. The capture edge of each
+  kind, the order of events in one cycle, the clear and the resets are
+  specified in the *Ulundi-RCU interface*, section First error, and the
+  review of that text is rows 27 to 36 of the design review.
+* Interface: a beat checked before its slot's release and written after it
+  is counted in ``BEATS_WRITTEN`` but changes neither the written count nor
+  the release, and a credit pulse counts one edge early. Both describe the
+  unchanged RTL.
+* Bench: the ``errors`` run sends a duplicate that completes a slot while
+  its last beat is still on its way (record r19), which kills survivor 111.
+  The reference model and the runs ``errors``, ``registers``,
+  ``core_reset``, ``apb_reset``, ``both_resets``, ``reset_sweep`` and
+  ``random`` test ``ERR_FIRST`` (``eco/tb.patch``). The twelve runs stay.
+* RTL patch ``eco/rtl.patch``: the register and its read-mux word in
+  ``rcu_regs``, 7 flops.
+* ECO stages ``patch_netlist``, ``patch_timing`` and ``patch_final`` on the
+  release 1.2 database, with the sign-off configuration
+  ``signoff/rcu_eco.toml`` and its [frozen] table (the *Ulundi-RCU plan*,
+  section Functional ECO of release 1.3, and record r20).
+* ``make eco-proof`` proves the register unit's ``ERR_FIRST`` against a
+  reference, since a clear that drops an event of its own edge cannot be
+  seen at the ports.
+
+Figures
+~~~~~~~
+
+From the record runs r17 (release 1.2) and r21 (release 1.3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - cells added, removed, resized, moved
+     -
+     - 425, 18, 0, 0
+   * - nets rerouted
+     -
+     - 782
+   * - placed cells
+     - 98,535
+     - 98,942
+   * - setup WNS at SS, func and shift
+     - +14.3 ps, +438.8 ps
+     - +12.6 ps, +224.0 ps
+   * - hold WNS at FF, func and shift
+     - +6.1 ps, +6.1 ps
+     - +6.1 ps, +6.1 ps
+   * - logic power at TT in the workload run
+     - 64.3 mW (estimate)
+     - 64.0 mW (estimate)
+   * - port register skew at SS (bar 35.7 ps)
+     - 32.6 ps
+     - 30.9 ps
+   * - static IR drop, VDD and VSS, 2.0 mW per SRAM
+     - 2.60%, 2.38% (estimate)
+     - 2.59%, 2.37% (estimate)
+   * - control mutants caught
+     - 18 of 20
+     - 19 of 20
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The release run from a fresh clone has not been made, so the release
+  bars have not judged release 1.3.
+* The placed cells (98,942) miss the release 1.2 bound of 97,895 and the aim
+  of 95,000, and are listed in the sign-off pending list.
+* The chain that takes the new flops (chain 14) is seven flops longer, so
+  its test patterns change.
+* The ECO rerouted 782 nets, five clock leaves among them, and moved the
+  clock arrival of released registers by up to 7.1 ps at SS.
+* The limitations of release 1.2 below still hold, but for survivor 111,
+  which a test now kills, and the figures above.
+
 Release 1.2
 -----------
 
