@@ -251,3 +251,13 @@ estimates.
      - 0
      - 98,942
      - 58.5%
+   * - *Whole sign-off run of the release 1.3 ECO* (r21)
+     - 5988e49 (ECO layout of 89a931c)
+     - sign-off (whole, ``--record``, ECO configuration), SIGNOFF PASS
+     - func +12.6/+91.1/+126.9; shift +224.0/+363.1/+438.9 (SS/TT/FF)
+     - 0 everywhere
+     - func +15.1/+9.7/+6.1; shift +15.1/+9.7/+6.1 (SS/TT/FF)
+     - not rerun
+     - 0
+     - 98,942
+     - 58.5%
