@@ -44,12 +44,13 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/rcu/detail_place/rcu.def --out $(BUILD)/signoff/early
 
 # Both configurations run, one after the other, even when the first fails.
+# The ECO's configuration goes first, since its layout is the one that changed.
 SIGNOFF_PREREQUISITES := route final handoff checks scan-check bench bench-four-state bench-four-state-case \
     bench-wait-case bench-mutant-case mutant-proof eco-final eco-handoff eco-scan-check eco-bench eco-four-state eco-proof eco-arrivals eco-picture
 signoff: $(SIGNOFF_PREREQUISITES)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcu || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcu_eco || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcu || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
