@@ -127,3 +127,20 @@ run and 2.80 s in this one, both on a loaded machine, under the 40 s limit.
 On a quiet machine they took 1.67 s before the ``ERR_FIRST`` tests and 1.79 s
 after.
 
+Release 1.2 configuration
+-------------------------
+
+The whole run of ``signoff/rcu.toml`` with ``--record`` on the rebuilt
+release 1.2 layout started after the ECO run and was stopped after 3
+minutes, with the lock, size, structure, placement, design, grid and
+crossings checks passed, to give the machine to the release run of release
+1.3 (record r22). That layout is
+the one of records r17 and r18, final DEF MD5
+d829e29bebeabec9855ee719de147247 in this build and in the fresh clones of
+commits e1c0afe and 683ca36. Its configuration changed only in form (the
+shared sections moved to ``signoff/rcu.common.toml``), and its bench gained
+the duplicate sequence of record r19, on which its lock, design, bench,
+mutants and coverage checks passed in CI (fresh clone of e1c0afe). Its
+gatesim check with the new bench, and every other check of this run, were
+not repeated for release 1.3, and its rows of ``runs/signoff.csv`` are those
+of record r17.
