@@ -169,6 +169,22 @@ five stages that had run again were rebuilt from the restored file, and the
 later stamps and the final DEF were untouched. The ECO's own equivalence job
 lives in ``tools/eco.mk`` since then, outside the release's hashes.
 
+Checks seen to fail
+-------------------
+
+* ``make eco-proof`` runs its bad case first, a copy whose clear drops an
+  event of its own edge, and that proof fails at step 6.
+* The abstract compare of ``make eco-views-check`` failed on a copy of the
+  ECO abstract with one pin rectangle moved by 0.144 um (``cmp``: differ at
+  line 209, exit 1).
+* ``make eco-flow-check`` failed on the first build of trial D, whose repair
+  stage had left the 16 SRAMs PLACED instead of FIXED (``FAIL macro
+  g_bank[1].u_bank.u_sram is not fixed``). The stage now restores each start
+  cell's own status.
+* ``make eco-four-state`` failed when the simulator ran from the project's
+  root and took the released bench include with the patched model. The runs
+  now start inside the patched copy.
+
 What went unchecked
 -------------------
 
