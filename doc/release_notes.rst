@@ -12,8 +12,12 @@ stage scripts are unchanged, the bench gains only the survivor's test, and
 d829e29bebeabec9855ee719de147247). The ECO layout is that of commit 89a931c
 (final DEF MD5 631d1340854c16b9301a503f18a08435), which the whole sign-off
 run of its own configuration with ``--record`` passed (SIGNOFF PASS, 29
-checks, record r21). No release run from a fresh clone has been made for
-release 1.3.
+checks, record r21). The release run on commit 683ca36, made from a fresh
+clone with an empty build folder, rebuilt both layouts with the same
+checksums and ended the ECO configuration's sign-off in SIGNOFF PASS with
+the release bars, every recorded figure within 2% (record r22). The release
+1.2 configuration's sign-off in that run had not ended when these notes
+were written.
 
 Changes
 ~~~~~~~
@@ -85,8 +89,9 @@ From the record runs r17 (release 1.2) and r21 (release 1.3):
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-* The release run from a fresh clone has not been made, so the release
-  bars have not judged release 1.3.
+* The release 1.2 configuration was not judged again by a whole run for
+  release 1.3. Its layout is the one that passed the release bars in record
+  r18.
 * The placed cells (98,942) miss the release 1.2 bound of 97,895 and the aim
   of 95,000, and are listed in the sign-off pending list.
 * The chain that takes the new flops (chain 14) is seven flops longer, so

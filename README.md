@@ -14,31 +14,34 @@ stack cut to M1 to M7, at 1.4 GHz.
 
 ## Status
 
-**Release 1.3, signed off by its record runs; the release run is not yet
-made.** Release 1.3 adds the first-error register `ERR_FIRST` (APB offset
-0x018, see the *Ulundi-RCU interface*, section First error) as a functional
-ECO on the release 1.2 layout, and kills the mutant survivor that release
-1.2 left without a test. `rtl/` and the release's stage scripts stay as
-released, and so does the bench but for the survivor's test. `make final`
-rebuilds the release 1.2 layout with the same final DEF (MD5
-d829e29bebeabec9855ee719de147247, seen again in a fresh clone of commit
-e1c0afe), and the patches in `eco/` are applied to a copy in
-`build/eco/source`. The ECO stages (`make eco-final`) bring the changed
-registers' cones into the released database with every start cell locked,
-and `signoff/rcu_eco.toml` signs the result off with the same locked limits
-and a [frozen] table against the release 1.2 DEF.
+**Release 1.3, signed off with the release bars on its ECO configuration;
+the release 1.2 configuration's run of this release had not ended.**
+Release 1.3 adds the first-error register `ERR_FIRST` (APB offset 0x018,
+see the *Ulundi-RCU interface*, section First error) as a functional ECO on
+the release 1.2 layout, and kills the mutant survivor that release 1.2 left
+without a test. `rtl/` and the release's stage scripts stay as released,
+and so does the bench but for the survivor's test. `make final` rebuilds
+the release 1.2 layout with the same final DEF (MD5
+d829e29bebeabec9855ee719de147247), and the patches in `eco/` are applied to
+a copy in `build/eco/source`. The ECO stages (`make eco-final`) bring the
+changed registers' cones into the released database with every start cell
+locked, and `signoff/rcu_eco.toml` signs the result off with the same
+locked limits and a [frozen] table against the release 1.2 DEF.
 
 The ECO layout (commit 89a931c, final DEF MD5
-631d1340854c16b9301a503f18a08435, the same in a fresh clone of commit
-e1c0afe) ended the whole sign-off run of its configuration with `--record`
-in **SIGNOFF PASS** with 29 checks passed (record
-[r21](runs/r21_signoff_record.rst)). The whole run of the release 1.2
-configuration on the rebuilt layout followed it and had not ended when
-this was written. `runs/signoff.csv` holds the figures of
-both runs. The release run, `make signoff SIGNOFF_FLAGS=--release` from a
-fresh clone with `build/` empty, has not been made for release 1.3, so the
-release bars have not judged it yet. `.ci/run` passes in a fresh clone of
-commit e1c0afe (14 steps, 33 minutes).
+631d1340854c16b9301a503f18a08435) ended the whole sign-off run of its
+configuration with `--record` in **SIGNOFF PASS** with 29 checks passed
+(record [r21](runs/r21_signoff_record.rst)), and `runs/signoff.csv` holds
+its figures. The release run, `make signoff SIGNOFF_FLAGS=--release` in a
+fresh clone of commit 683ca36 with `build/` empty, rebuilt both layouts with
+the same checksums and ended the ECO configuration's sign-off in **SIGNOFF
+PASS** with the release bars, 29 checks passed and every recorded figure
+within 2% (record [r22](runs/r22_release.rst)). Its sign-off of the release
+1.2 configuration followed and had not ended when these notes were written,
+so that configuration has not been judged again for release 1.3. Its layout
+is byte-identical to the one that passed the release bars in record r18, and
+its rows of `runs/signoff.csv` are still those of record r17. `.ci/run`
+passes in a fresh clone of commit e1c0afe (14 steps, 33 minutes).
 
 Release 1.2 (layout of commit 1561473) is rebuilt by this checkout, since
 `make signoff` builds it before the ECO, or by checking out commit 65a8d86
@@ -81,7 +84,13 @@ Closed:
 
 Open and weak points:
 
-- The release run of release 1.3 from a fresh clone has not been made.
+- The release 1.2 configuration was not judged again for release 1.3: its
+  whole run after the ECO's record run was stopped for the release run, and
+  its run within the release run had not ended (records r21 and r22). Its
+  gatesim check with the survivor's new bench sequence has therefore not
+  run; its bench, mutants and coverage checks passed in CI.
+- The release run built the layouts in a make call of its own first, since
+  under `make -j` the project's checks can start ahead of the layout.
 - The placed cells are 98,942 on the ECO layout and 98,535 on the release
   1.2 layout, over the release 1.2 bound of 97,895 and the aim of 95,000,
   and listed in `signoff/pending`. The ECO adds 407 cells net, of which 121
