@@ -129,7 +129,9 @@ Open and weak points:
 Every figure below comes from the release 1.3 ECO layout of commit 89a931c,
 judged by the sign-off run with `--record`
 ([runs/r21_signoff_record.rst](runs/r21_signoff_record.rst)) at commit
-5988e49, unless its source says otherwise. Figures on paths through an SRAM
+5988e49 and reproduced by the release run of commit 683ca36
+([runs/r22_release.rst](runs/r22_release.rst)), unless its source says
+otherwise. Figures on paths through an SRAM
 rest on the typical-only view of `fakeram_256x128` and are estimates, and so
 are power and IR drop, which take the SRAM power as 2.0 mW a macro.
 
