@@ -16,8 +16,8 @@ checks, record r21). The release run on commit 683ca36, made from a fresh
 clone with an empty build folder, rebuilt both layouts with the same
 checksums and ended the ECO configuration's sign-off in SIGNOFF PASS with
 the release bars, every recorded figure within 2% (record r22). The release
-1.2 configuration's sign-off in that run had not ended when these notes
-were written.
+1.2 configuration's sign-off in that run was stopped after 11 checks had
+passed.
 
 Changes
 ~~~~~~~

@@ -264,7 +264,7 @@ estimates.
    * - *Release run of release 1.3 from a fresh clone* (r22)
      - 683ca36 (ECO layout of 89a931c)
      - sign-off (whole, ``--release``, ECO configuration), SIGNOFF PASS;
-       the release 1.2 configuration's run had not ended
+       the release 1.2 configuration's run stopped after 11 checks
      - func +12.6/+91.1/+126.9; shift +224.0/+363.1/+438.9 (SS/TT/FF)
      - 0 everywhere
      - func +15.1/+9.7/+6.1; shift +15.1/+9.7/+6.1 (SS/TT/FF)

@@ -89,16 +89,19 @@ Release 1.2 configuration
 -------------------------
 
 ``make signoff`` went on to ``signoff run signoff/rcu.toml -j 6 --release``
-on the rebuilt release 1.2 layout. That run had passed its size, placement,
+on the rebuilt release 1.2 layout. It passed its size, placement,
 structure, design, grid, crossings, equiv, lvs, coverage, bench (with the
-survivor 111 sequence) and macros checks when this record was written, and
-had not ended; its verdict is not known here. The layout is the one that passed the release bars in record
-r18.
+survivor 111 sequence) and macros checks, and was then stopped, about 25
+minutes in, to give the machine to the CI run on the commit that carries
+these records, since it could not end before the release had to be handed
+over. Its verdict is therefore not known. The layout is the one that passed
+the release bars in record r18.
 
 What went unchecked
 -------------------
 
-* The release 1.2 configuration's verdict, as above.
+* The release 1.2 configuration's verdict, as above: the run was stopped
+  after 11 of its checks had passed.
 * The make files let the project's checks run ahead of the layout under
   ``make -j``; the release run therefore built the layouts in a make call of
   their own first.

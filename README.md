@@ -15,7 +15,7 @@ stack cut to M1 to M7, at 1.4 GHz.
 ## Status
 
 **Release 1.3, signed off with the release bars on its ECO configuration;
-the release 1.2 configuration's run of this release had not ended.**
+the release 1.2 configuration was not judged again.**
 Release 1.3 adds the first-error register `ERR_FIRST` (APB offset 0x018,
 see the *Ulundi-RCU interface*, section First error) as a functional ECO on
 the release 1.2 layout, and kills the mutant survivor that release 1.2 left
@@ -37,8 +37,9 @@ fresh clone of commit 683ca36 with `build/` empty, rebuilt both layouts with
 the same checksums and ended the ECO configuration's sign-off in **SIGNOFF
 PASS** with the release bars, 29 checks passed and every recorded figure
 within 2% (record [r22](runs/r22_release.rst)). Its sign-off of the release
-1.2 configuration followed and had not ended when these notes were written,
-so that configuration has not been judged again for release 1.3. Its layout
+1.2 configuration followed and was stopped after 11 checks had passed, to
+free the machine for the last CI run, so that configuration has not been
+judged again for release 1.3. Its layout
 is byte-identical to the one that passed the release bars in record r18, and
 its rows of `runs/signoff.csv` are still those of record r17. `.ci/run`
 passes in a fresh clone of commit e1c0afe (14 steps, 33 minutes).
@@ -86,7 +87,8 @@ Open and weak points:
 
 - The release 1.2 configuration was not judged again for release 1.3: its
   whole run after the ECO's record run was stopped for the release run, and
-  its run within the release run had not ended (records r21 and r22). Its
+  its run within the release run was stopped after 11 checks had passed
+  (records r21 and r22). Its
   gatesim check with the survivor's new bench sequence has therefore not
   run; its bench, mutants and coverage checks passed in CI.
 - The release run built the layouts in a make call of its own first, since
