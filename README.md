@@ -42,7 +42,7 @@ free the machine for the last CI run, so that configuration has not been
 judged again for release 1.3. Its layout
 is byte-identical to the one that passed the release bars in record r18, and
 its rows of `runs/signoff.csv` are still those of record r17. `.ci/run`
-passes in a fresh clone of commit e1c0afe (14 steps, 33 minutes).
+passes in a fresh clone of commit 98aac30 (14 steps, 28.5 minutes).
 
 Release 1.2 (layout of commit 1561473) is rebuilt by this checkout, since
 `make signoff` builds it before the ECO, or by checking out commit 65a8d86
@@ -97,10 +97,11 @@ Open and weak points:
   1.2 layout, over the release 1.2 bound of 97,895 and the aim of 95,000,
   and listed in `signoff/pending`. The ECO adds 407 cells net, of which 121
   are buffers that keep the new loads off the released nets.
-- CI took 33 minutes in a fresh clone, over the 30-minute aim. The ECO's
-  steps add about 11.5 minutes (its bench, mutants and coverage 5.4, its
-  stages through routing 4.1, the release's finish stage 1.3), and that run
-  shared the machine with a whole sign-off run.
+- CI takes 28.5 minutes in a fresh clone of commit 98aac30, just inside
+  the 30-minute aim, and took 33 minutes at commit e1c0afe beside a whole
+  sign-off run. The ECO's steps add about 11.5 minutes (its bench, mutants
+  and coverage 5.4, its stages through routing 4.1, the release's finish
+  stage 1.3).
 - The router rerouted 782 nets for the 582 whose pins changed, five leaf
   nets of the clock tree among them. The other nets' wiring was not held, so
   the clock arrival at the released registers moved by up to 7.1 ps at SS
