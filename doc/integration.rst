@@ -356,7 +356,10 @@ the layout stages.
    * - SPEF
      - ``make views``
      - ``views/rcu_SS.spef``, ``views/rcu_TT.spef``, ``views/rcu_FF.spef``
-     - the extracted parasitics per corner
+     - the routed wires extracted as sign-off extracts them: the kit's
+       rules, one model for every corner, so the three files hold the same
+       parasitics under the corner's name. The Liberty models and the
+       reference pins of the hand-off SDC are computed on them too.
    * - SDC
      - ``make views``
      - ``views/rcu_func.sdc``, ``views/rcu_shift.sdc``
@@ -401,6 +404,57 @@ cannot parse. It reads:
 
 ``make views-check-bad`` shows that the check fails on the committed
 constraints' form, an SDC that sources the helper by its path.
+
+Up to release 1.3's first ECO layout the views took their parasitics from
+the layout tool's own extraction, which reads the gated clock subtrees
+faster than the kit's extractor. The read-back then gave setup at SS in
+func of -21.7 ps on the release 1.2 layout (-20.6 ps on the ECO layout),
+where sign-off reads +14.3 ps (+12.6 ps). The views are now written from
+the kit's extraction, and the read-back gives (``make views-check`` and
+``make eco-views-check``, record r23):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - release 1.2 setup (ps)
+     - release 1.2 hold (ps)
+     - release 1.3 setup (ps)
+     - release 1.3 hold (ps)
+   * - func
+     - SS
+     - +14.3
+     - +12.9
+     - +12.6
+     - +13.3
+   * - func
+     - FF
+     - +127.2
+     - +4.1
+     - +128.1
+     - +4.4
+   * - shift
+     - SS
+     - +438.8
+     - +28.1
+     - +224.1
+     - +28.1
+   * - shift
+     - FF
+     - +562.1
+     - +9.1
+     - +438.9
+     - +9.1
+
+Setup at SS now equals sign-off's within 0.1 ps. Hold at FF in func reads
++4.1 ps (+4.4 ps on the ECO layout), on
+the path from the port ``scan_in[4]`` to the scan input of
+``g_port[4].u_ingress.u_write_out.q[51]``. The views drive the port with no
+cell, where sign-off drives it with ``BUFx4f_ASAP7_75t_L`` and its 12.9 ps,
+so sign-off reads that path higher and its worst hold at FF is +6.1 ps
+inside the block. The chip's own driver adds its delay to the path in the
+same way.
 
 Release 1.3
 -----------

@@ -9,16 +9,32 @@ if {$constraints_only} {
     set corners [list $session]
 }
 set clock_tree_built 1
-set wires extracted
 set free_scan_enable 0
+
+# PARASITICS
+# The routed DEF is extracted as sign-off extracts it, with the kit's rules
+# and one model for every corner, in a session of its own, since the stage's
+# own extraction reads the gated clock subtrees faster and so gives the chip
+# other slacks than the block's sign-off. Each session reads that SPEF: the
+# corner's is the hand-off SPEF, and a mode's serves its reference pins.
+set views $::env(FLOW_VIEWS)
+file mkdir $views $::env(FLOW_REPORTS)
+if {$constraints_only} {
+    set spef_file $::env(FLOW_REPORTS)/rcu_$session.spef
+} else {
+    set spef_file $views/rcu_$session.spef
+}
+exec env EXTRACT_DEF=[file rootname $::env(FLOW_IN)].def EXTRACT_SPEF=$spef_file \
+    openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit \
+    [file join [file dirname [file normalize [info script]]] extract_spef.tcl] \
+    > $::env(FLOW_REPORTS)/extract_$session.log 2>@ stderr
+set wires spef
 
 # The ports keep no driving cell in the views. The model would add the
 # driver's delay to every arc, and the integration gives its own drivers.
 proc set_driving_cell {args} {}
 
 source $::env(FLOW_SCRIPTS)/open.tcl
-set views $::env(FLOW_VIEWS)
-file mkdir $views
 
 # CONSTRAINTS
 # The slow and fast corners are both loaded, as in the flow, so that each
@@ -31,7 +47,6 @@ if {$constraints_only} {
 
     # TIMING MODEL AND PARASITICS
     write_timing_model -scene $session -library_name rcu_$session -cell_name $::env(FLOW_TOP) $views/rcu_$session.lib
-    write_spef $views/rcu_$session.spef
 
     # ABSTRACT AND NETLIST
     if {$session eq "SS"} {

@@ -129,7 +129,7 @@ eco-arrivals: $(patch_timing_STAMP)
 # released one, since ports, pins and outline are frozen.
 ECO_VIEWS := $(ECO_RUN)/views
 ECO_VIEWS_CHECK := $(ECO_RUN)/views_check
-eco_views_HASH := $(call content_hash,flow/views.tcl scripts/supply_pins.tcl $(FLOW_COMMON),$(patch_final_HASH) $(VIEW_CORNERS) $(VIEW_MODES))
+eco_views_HASH := $(call content_hash,flow/views.tcl flow/extract_spef.tcl scripts/supply_pins.tcl $(FLOW_COMMON),$(patch_final_HASH) $(VIEW_CORNERS) $(VIEW_MODES))
 eco_views_STAMP := $(ECO_VIEWS)/stamp.$(eco_views_HASH)
 $(eco_views_STAMP): | $(patch_final_STAMP) $(grid_STAMP)
 	rm -rf $(ECO_VIEWS)

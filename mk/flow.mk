@@ -103,7 +103,7 @@ $(FLOW_RUN)/final/$(FLOW_TOP).png: $(final_STAMP)
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_SOURCES := $(FLOW_RUN)/grid/reports/power_sources
-views_HASH := $(call content_hash,flow/views.tcl scripts/supply_pins.tcl $(FLOW_COMMON),$(final_HASH) $(VIEW_CORNERS) $(VIEW_MODES))
+views_HASH := $(call content_hash,flow/views.tcl flow/extract_spef.tcl scripts/supply_pins.tcl $(FLOW_COMMON),$(final_HASH) $(VIEW_CORNERS) $(VIEW_MODES))
 views_STAMP := $(FLOW_RUN)/views/stamp.$(views_HASH)
 $(views_STAMP): | $(final_STAMP)
 	rm -rf $(FLOW_RUN)/views
