@@ -45,9 +45,14 @@ early:
 
 # Both configurations run, one after the other, even when the first fails.
 # The ECO's configuration goes first, since its layout is the one that changed.
-SIGNOFF_PREREQUISITES := route final handoff checks scan-check bench bench-four-state bench-four-state-case \
-    bench-wait-case bench-mutant-case mutant-proof eco-final eco-handoff eco-scan-check eco-bench eco-four-state eco-proof eco-arrivals eco-picture
-signoff: $(SIGNOFF_PREREQUISITES)
+# The layouts are made first, in a make of their own, since the scan check
+# picks its netlist from the stages that exist when make reads its files.
+SIGNOFF_LAYOUTS := route final eco-final
+SIGNOFF_PREREQUISITES := handoff checks scan-check bench bench-four-state bench-four-state-case \
+    bench-wait-case bench-mutant-case mutant-proof eco-handoff eco-scan-check eco-bench eco-four-state eco-proof eco-arrivals eco-picture
+signoff:
+	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
+	$(MAKE) --no-print-directory $(SIGNOFF_PREREQUISITES)
 	status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcu_eco || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcu || status=1; \

@@ -8,13 +8,15 @@ FINAL_DEF ?= $(BUILD)/rcu/final/rcu.def
 
 .PHONY: check-floorplan check-grid check-slvt check-cases checks
 
-check-floorplan:
+# Each check names the stage whose files it reads, so that make -j runs it
+# after that stage.
+check-floorplan: | $(detail_place_STAMP)
 	tclsh scripts/floorplan_check.tcl -def $(PLACED_DEF) -settings flow/settings.tcl -chains $(CHAIN_FILE) $(CHECK_LEFS)
 
-check-grid:
+check-grid: | $(final_STAMP)
 	tclsh scripts/grid_share.tcl $(FINAL_DEF)
 
-check-slvt:
+check-slvt: | $(final_STAMP)
 	tclsh scripts/slvt_share.tcl $(FINAL_DEF)
 
 # Each check must fail on its bad case: exit 1 is a miss found, exit 2 a check that could not run.

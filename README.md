@@ -91,8 +91,11 @@ Open and weak points:
   (records r21 and r22). Its
   gatesim check with the survivor's new bench sequence has therefore not
   run; its bench, mutants and coverage checks passed in CI.
-- The release run built the layouts in a make call of its own first, since
-  under `make -j` the project's checks can start ahead of the layout.
+- `make signoff` now builds both layouts in a make call of its own before
+  the project's checks, since under `make -j` from an empty build the checks
+  could start ahead of the layout and the scan check found no netlist. The
+  release runs of records r22 and r24 made those two calls by hand; the
+  target itself was not run from an empty build after the change.
 - The placed cells are 98,942 on the ECO layout and 98,535 on the release
   1.2 layout, over the release 1.2 bound of 97,895 and the aim of 95,000,
   and listed in `signoff/pending`. The ECO adds 407 cells net, of which 121
