@@ -49,7 +49,8 @@ early:
 # picks its netlist from the stages that exist when make reads its files.
 SIGNOFF_LAYOUTS := route final eco-final
 SIGNOFF_PREREQUISITES := handoff checks scan-check bench bench-four-state bench-four-state-case \
-    bench-wait-case bench-mutant-case mutant-proof eco-handoff eco-scan-check eco-bench eco-four-state eco-proof eco-arrivals eco-picture
+    bench-wait-case bench-mutant-case mutant-proof netlist-four-state netlist-four-state-case \
+    eco-handoff eco-scan-check eco-bench eco-four-state eco-netlist-four-state eco-proof eco-arrivals eco-picture
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
 	$(MAKE) --no-print-directory $(SIGNOFF_PREREQUISITES)
@@ -60,7 +61,8 @@ signoff:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one run shows every miss.
-CI_STEPS := test check-cases views-check-bad route flow-check early check-floorplan scan-check equiv \
+CI_STEPS := test check-cases views-check-bad route flow-check early check-floorplan scan-check \
+    netlist-four-state netlist-four-state-case equiv \
     eco-test eco-proof eco-route eco-flow-check eco-equiv
 
 .PHONY: ci

@@ -234,6 +234,17 @@ eco-four-state: $(eco_source_STAMP)
 	done; \
 	[ $$failed -eq 0 ]
 
+# FOUR-STATE RUNS OF THE ECO NETLIST
+# The released netlist's four-state runs on the ECO netlist, with the cell
+# models that the ECO's scan check gathered, inside the patched copy so that
+# its bench is the one read.
+.PHONY: eco-netlist-four-state
+eco-netlist-four-state: eco-scan-check
+	rm -rf $(ECO_RUN)/netlist_four_state
+	mkdir -p $(ECO_RUN)/netlist_four_state
+	@cd $(ECO_SOURCE) && \
+	$(call netlist_four_state,$(abspath $(ECO_RUN))/netlist_four_state,$(abspath $(ECO_RUN)/patch_final/$(FLOW_TOP).v $(ECO_SCAN_WORK)/models.v))
+
 # PICTURES
 # The ECO layout as the README shows it, and a second picture with the
 # change's cells marked.

@@ -111,3 +111,49 @@ bench-mutant-case:
 	else \
 	  echo "errors run missed $(MUTANT_CASE_PATCH): $$(grep -E '^BENCH|%Error' $(MUTANT_CASE_LOG) | tail -1)"; exit 1; \
 	fi
+
+# FOUR-STATE RUNS OF THE NETLIST
+# The four runs above on the netlist that the scan check read, with the kit's
+# cell models that it gathered, from an unknown start. A run passes as on the
+# RTL. The bad case leaves the port release_valid undriven in a copy of the
+# netlist, and must fail.
+NETLIST_FOUR_STATE_DIR = $(BUILD)/netlist_four_state
+
+# netlist_four_state FOLDER, NETLIST AND MODELS
+define netlist_four_state
+failed=0; \
+for test in $(FOUR_STATE_RUNS); do \
+  log=$(abspath $(1))/$$test.log; \
+  rc=0; \
+  timeout $(BENCH_LIMIT_S) $(call SIM_FOUR_STATE_NETLIST,$(2)) +test=$$test +period_ns=0.714 > $$log 2> $$log.err || rc=$$?; \
+  if [ $$rc -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q 'unknown control output' $$log; then \
+    echo "pass  four-state netlist $$test"; \
+  else \
+    failed=1; echo "FAIL  four-state netlist $$test (exit $$rc)  $$(grep -m1 '^ERROR' $$log)"; \
+  fi; \
+done; \
+[ $$failed -eq 0 ]
+endef
+
+.PHONY: netlist-four-state netlist-four-state-case
+netlist-four-state: scan-check
+	rm -rf $(NETLIST_FOUR_STATE_DIR)/design
+	mkdir -p $(NETLIST_FOUR_STATE_DIR)/design
+	@echo "netlist $(SCAN_NETLIST)"
+	@$(call netlist_four_state,$(NETLIST_FOUR_STATE_DIR)/design,$(abspath $(SCAN_NETLIST) $(SCAN_WORK)/models.v))
+
+netlist-four-state-case: scan-check
+	rm -rf $(NETLIST_FOUR_STATE_DIR)/undriven
+	mkdir -p $(NETLIST_FOUR_STATE_DIR)/undriven
+	sed 's/\.Y(release_valid));/.Y());/' $(SCAN_NETLIST) > $(NETLIST_FOUR_STATE_DIR)/undriven/$(FLOW_TOP).v
+	@if cmp -s $(SCAN_NETLIST) $(NETLIST_FOUR_STATE_DIR)/undriven/$(FLOW_TOP).v; then \
+	  echo "the undriven release_valid edit does not apply to $(SCAN_NETLIST)"; exit 2; fi
+	@rc=0; \
+	timeout $(BENCH_LIMIT_S) $(call SIM_FOUR_STATE_NETLIST,$(abspath $(NETLIST_FOUR_STATE_DIR)/undriven/$(FLOW_TOP).v $(SCAN_WORK)/models.v)) \
+	  +test=registers +period_ns=0.714 > $(NETLIST_FOUR_STATE_DIR)/undriven/run.log 2> $(NETLIST_FOUR_STATE_DIR)/undriven/run.err || rc=$$?; \
+	if [ $$rc -le 1 ] && grep -q 'unknown control output' $(NETLIST_FOUR_STATE_DIR)/undriven/run.log && \
+	   [ "$$(tail -1 $(NETLIST_FOUR_STATE_DIR)/undriven/run.log)" != "BENCH PASS" ]; then \
+	  echo "four-state netlist check failed on the undriven release_valid: $$(grep -m1 'unknown control output' $(NETLIST_FOUR_STATE_DIR)/undriven/run.log)"; \
+	else \
+	  echo "four-state netlist check missed the undriven release_valid (exit $$rc)"; exit 1; \
+	fi

@@ -71,6 +71,10 @@ Closed:
 - Survivor 111 of release 1.2 is killed by a duplicate in the `errors` run
   (record [r19](runs/r19_survivor_111.rst)), and the interface now states
   what a beat checked before its slot's release and written after it does.
+- The four four-state runs from an unknown start pass on the routed
+  netlists of both layouts as on the RTL, with no unknown control output
+  (`make netlist-four-state`, `make eco-netlist-four-state`, record r23);
+  a netlist copy with `release_valid` undriven fails.
 - The ECO netlist is proved equal to the patched RTL by the equivalence
   checker (`make eco-equiv`) and by sign-off's equiv and rtl checks, and the
   scan shift passes through all 17 chains of it (`make eco-scan-check`).
@@ -121,9 +125,12 @@ Open and weak points:
   with bank conflicts are not tested (record r19).
 - Every path through an SRAM, and the power and IR figures, rest on the
   typical-only view of `fakeram_256x128` and are estimates.
-- No flat chip-level hold run and no four-state run of the routed netlist
-  were made, and the gating and the smaller tree of release 1.2 were not
-  tried apart.
+- No flat chip-level hold run was made, and the gating and the smaller tree
+  of release 1.2 were not tried apart. The four-state runs of the routed
+  netlists (`make netlist-four-state`, `make eco-netlist-four-state`) run
+  the four reset and register runs with the kit's cell models and no
+  timing, so they show unknown values that the logic makes, not those that
+  a timing violation would.
 - What sign-off's notes say it left out on the ECO layout: the rtl check
   proves all compare points but 5 of 76,058 (`u_regs.dropped_q`), which rest
   on 20,000 random cycles; the DRC deck ran on 141 of the die's 703 windows;
@@ -211,6 +218,7 @@ SIGNOFF PASS signs the block off.
 | `make test` | lock, design, bench, mutants and coverage only |
 | `make eco-test` | the same on the ECO configuration, with the patched RTL and bench |
 | `make bench` | the thirteen bench runs in the simulator |
+| `make bench-four-state`, `make netlist-four-state` | the four-state runs from an unknown start (registers and each reset) on the RTL and on the routed netlist with the kit's cell models, each with a bad case that must fail (`-case`) |
 | `make model`, `make model-witness` | the two protocol models, and the copy that must reach a grant of FIFO 1 (outside CI) |
 | `make mutant-proof` | the proof that survivor 109 changes no output (outside CI, about 16 minutes) |
 | `make tech` | the seven-layer technology derived from the installed kit |
