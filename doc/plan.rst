@@ -855,7 +855,8 @@ design).
 
 Project scripts cover what the sign-off command does not: a scan shift
 simulation through every chain, a four-state simulation in which no control
-output is unknown after reset, the SLVT share, the grid track share per
+output is unknown after reset (on the RTL, and on the routed netlist with
+the kit's cell models and no timing), the SLVT share, the grid track share per
 layer, and a floorplan check (utilization, keep-outs, pin sides, macro
 orientation, chains, routing layers). The block is one flat level, so its
 timing is the flat timing and no separate run is needed.
