@@ -272,3 +272,15 @@ estimates.
      - 0
      - 98,942
      - 58.5%
+   * - *Whole sign-off run of the release 1.2 configuration for release 1.3* (r23)
+     - 2ed0832 (release 1.2 layout of 1561473)
+     - sign-off (whole, ``--record``, release 1.2 configuration), SIGNOFF
+       PASS, figures equal to r17's; views from the kit's extraction;
+       four-state runs of both routed netlists
+     - func +14.3/+90.8/+126.0; shift +438.8/+519.7/+562.1 (SS/TT/FF)
+     - 0 everywhere
+     - func +15.1/+9.7/+6.1; shift +15.1/+9.7/+6.1 (SS/TT/FF)
+     - not rerun
+     - 0
+     - 98,535
+     - 58.4%
