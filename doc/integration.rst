@@ -468,7 +468,8 @@ never reads 0x018 sees the block of release 1.2, except that an access to
 * The abstract is unchanged. ``make eco-views-check`` compares the ECO's
   LEF with the released one, line by line apart from the writer's header.
 * The Liberty models, the netlist, the SPEF and the hand-off SDC are
-  renewed from the ECO layout. ``make eco-handoff`` builds them into
+  renewed from the ECO layout, on the kit's extraction as for the released
+  views. ``make eco-handoff`` builds them into
   ``build/eco/views`` and reads them back as for the released views, and the
   layout is ``build/eco/patch_final/rcu.def`` and ``rcu.gds``.
 * The seven new flops are scan flops on ``clk``. They join chain 14, which

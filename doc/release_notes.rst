@@ -17,7 +17,11 @@ clone with an empty build folder, rebuilt both layouts with the same
 checksums and ended the ECO configuration's sign-off in SIGNOFF PASS with
 the release bars, every recorded figure within 2% (record r22). The release
 1.2 configuration's sign-off in that run was stopped after 11 checks had
-passed.
+passed. That configuration then ran whole with ``--record`` on the rebuilt
+layout and passed (SIGNOFF PASS, 28 checks, the figures of record r17 to
+the last digit, record r23), and its release run in a fresh clone of
+commit 7d345b5 rebuilt both layouts with the same checksums and ended in
+SIGNOFF PASS with the release bars (record r24).
 
 Changes
 ~~~~~~~
@@ -46,11 +50,22 @@ Changes
 * ``make eco-proof`` proves the register unit's ``ERR_FIRST`` against a
   reference, since a clear that drops an event of its own edge cannot be
   seen at the ports.
+* Hand-off views: the Liberty models, the SPEF and the reference pins of
+  the hand-off SDC are now computed on the routed DEF extracted as sign-off
+  extracts it, for both layouts. Their read-back gives sign-off's setup at
+  SS, where the layout tool's own extraction had read about 35 ps lower
+  (record r23). The abstract is unchanged.
+* ``make netlist-four-state`` and ``make eco-netlist-four-state`` run the
+  four four-state runs on the routed netlists with the kit's cell models;
+  all pass (record r23).
+* ``make signoff`` builds both layouts in a make call of its own before the
+  project's checks, which under ``make -j`` could start ahead of them.
 
 Figures
 ~~~~~~~
 
-From the record runs r17 (release 1.2) and r21 (release 1.3):
+From the record runs r17 (release 1.2, equal in r23 but for the control
+mutants, 19 of 20) and r21 (release 1.3):
 
 .. list-table::
    :header-rows: 1
@@ -89,9 +104,13 @@ From the record runs r17 (release 1.2) and r21 (release 1.3):
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-* The release 1.2 configuration was not judged again by a whole run for
-  release 1.3. Its layout is the one that passed the release bars in record
-  r18.
+* The ECO configuration's release run (record r22) was made at commit
+  683ca36. The commits after it change the hand-off views, the make files
+  and the documents, which its sign-off does not read, and its layout is
+  rebuilt with the same checksum.
+* The hand-off views read +4.1 ps of hold at FF on the input path from
+  ``scan_in[4]``, with no driving cell at the port; the chip's driver adds
+  to it.
 * The placed cells (98,942) miss the release 1.2 bound of 97,895 and the aim
   of 95,000, and are listed in the sign-off pending list.
 * The chain that takes the new flops (chain 14) is seven flops longer, so

@@ -284,3 +284,15 @@ estimates.
      - 0
      - 98,535
      - 58.4%
+   * - *Release run of the release 1.2 configuration for release 1.3* (r24)
+     - 7d345b5 (release 1.2 layout of 1561473, ECO layout of 89a931c)
+     - sign-off (whole, ``--release``, release 1.2 configuration) in a fresh
+       clone, SIGNOFF PASS, record 18 of 18; both layouts rebuilt with
+       their checksums; CI 16 of 16 beside it
+     - func +14.3/+90.8/+126.0; shift +438.8/+519.7/+562.1 (SS/TT/FF)
+     - 0 everywhere
+     - func +15.1/+9.7/+6.1; shift +15.1/+9.7/+6.1 (SS/TT/FF)
+     - not rerun
+     - 0
+     - 98,535
+     - 58.4%

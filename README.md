@@ -14,8 +14,8 @@ stack cut to M1 to M7, at 1.4 GHz.
 
 ## Status
 
-**Release 1.3, signed off with the release bars on its ECO configuration;
-the release 1.2 configuration was not judged again.**
+**Release 1.3, signed off with the release bars on both configurations:
+the ECO layout and the release 1.2 layout.**
 Release 1.3 adds the first-error register `ERR_FIRST` (APB offset 0x018,
 see the *Ulundi-RCU interface*, section First error) as a functional ECO on
 the release 1.2 layout, and kills the mutant survivor that release 1.2 left
@@ -31,18 +31,21 @@ locked limits and a [frozen] table against the release 1.2 DEF.
 The ECO layout (commit 89a931c, final DEF MD5
 631d1340854c16b9301a503f18a08435) ended the whole sign-off run of its
 configuration with `--record` in **SIGNOFF PASS** with 29 checks passed
-(record [r21](runs/r21_signoff_record.rst)), and `runs/signoff.csv` holds
-its figures. The release run, `make signoff SIGNOFF_FLAGS=--release` in a
-fresh clone of commit 683ca36 with `build/` empty, rebuilt both layouts with
-the same checksums and ended the ECO configuration's sign-off in **SIGNOFF
-PASS** with the release bars, 29 checks passed and every recorded figure
-within 2% (record [r22](runs/r22_release.rst)). Its sign-off of the release
-1.2 configuration followed and was stopped after 11 checks had passed, to
-free the machine for the last CI run, so that configuration has not been
-judged again for release 1.3. Its layout
-is byte-identical to the one that passed the release bars in record r18, and
-its rows of `runs/signoff.csv` are still those of record r17. `.ci/run`
-passes in a fresh clone of commit 98aac30 (14 steps, 28.5 minutes).
+(record [r21](runs/r21_signoff_record.rst)), and the release run, `make
+signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit 683ca36 with
+`build/` empty, rebuilt both layouts with the same checksums and ended its
+sign-off in **SIGNOFF PASS** with the release bars, every recorded figure
+within 2% (record [r22](runs/r22_release.rst)). The release 1.2
+configuration on the rebuilt layout ended its whole run with `--record` in
+**SIGNOFF PASS** with 28 checks and the figures of release 1.2 to the last
+digit (record [r23](runs/r23_release12_record.rst)), and its release run
+in a fresh clone of commit 7d345b5 with `build/` empty rebuilt both layouts
+with the same checksums, passed every project check of `make signoff`, and
+ended in **SIGNOFF PASS** with the release bars, 29 checks passed and every
+recorded figure within 2% (record [r24](runs/r24_release.rst)).
+`runs/signoff.csv` holds the figures of both configurations. `.ci/run`
+passes in a fresh clone of commit 7d345b5 with an empty `HOME` (16 steps
+in 27.3 minutes, beside the sign-off run of record r24).
 
 Release 1.2 (layout of commit 1561473) is rebuilt by this checkout, since
 `make signoff` builds it before the ECO, or by checking out commit 65a8d86
@@ -84,31 +87,38 @@ Closed:
   derives (section Functional ECO of release 1.3).
 - The hand-off abstract equals release 1.2's, and the Liberty, netlist, SPEF
   and SDC are renewed and read back (`make eco-handoff`).
+- The hand-off views of both layouts are written from the kit's
+  extraction, as sign-off extracts, and their read-back gives sign-off's
+  setup at SS (+14.3 and +12.6 ps in func, where the layout tool's own
+  extraction had given -21.7 and -20.6 ps; record r23).
 - Every release 1.3 target below is met, and every check of the sign-off
-  command passes on the ECO layout.
+  command passes on the ECO layout and on the rebuilt release 1.2 layout.
 
 Open and weak points:
 
-- The release 1.2 configuration was not judged again for release 1.3: its
-  whole run after the ECO's record run was stopped for the release run, and
-  its run within the release run was stopped after 11 checks had passed
-  (records r21 and r22). Its
-  gatesim check with the survivor's new bench sequence has therefore not
-  run; its bench, mutants and coverage checks passed in CI.
 - `make signoff` now builds both layouts in a make call of its own before
   the project's checks, since under `make -j` from an empty build the checks
   could start ahead of the layout and the scan check found no netlist. The
   release runs of records r22 and r24 made those two calls by hand; the
   target itself was not run from an empty build after the change.
+- The ECO configuration's release run (record r22) was made at commit
+  683ca36 and was not repeated at the commit of this release. The commits
+  after it change the hand-off views, the make files and the documents,
+  none of which its sign-off reads, and the ECO layout rebuilds with the
+  same checksum (record r24).
+- The hand-off views read +4.1 ps of hold at FF in func on the input path
+  from `scan_in[4]`, since they give the ports no driving cell; sign-off,
+  with `BUFx4f_ASAP7_75t_L` at every input, reads +6.1 ps at worst.
 - The placed cells are 98,942 on the ECO layout and 98,535 on the release
   1.2 layout, over the release 1.2 bound of 97,895 and the aim of 95,000,
   and listed in `signoff/pending`. The ECO adds 407 cells net, of which 121
   are buffers that keep the new loads off the released nets.
-- CI takes 28.5 minutes in a fresh clone of commit 98aac30, just inside
-  the 30-minute aim, and took 33 minutes at commit e1c0afe beside a whole
-  sign-off run. The ECO's steps add about 11.5 minutes (its bench, mutants
-  and coverage 5.4, its stages through routing 4.1, the release's finish
-  stage 1.3).
+- CI took 27.3 minutes in a fresh clone of commit 7d345b5, beside a whole
+  sign-off run, inside the 30-minute aim (28.5 minutes at commit 98aac30
+  alone, 33 at commit e1c0afe beside a sign-off run). The ECO's steps add
+  about 11.5 minutes (its bench, mutants and coverage 5.4, its stages
+  through routing 4.1, the release's finish stage 1.3), and the four-state
+  runs of the netlist under a minute.
 - The router rerouted 782 nets for the 582 whose pins changed, five leaf
   nets of the clock tree among them. The other nets' wiring was not held, so
   the clock arrival at the released registers moved by up to 7.1 ps at SS
@@ -175,9 +185,10 @@ are power and IR drop, which take the SRAM power as 2.0 mW a macro.
 ### Release 1.2 against release 1.3
 
 Release 1.2 from the whole sign-off run with `--record` on the layout of
-commit 1561473 (record [r17](runs/r17_signoff_record.rst)), release 1.3
-from that of the ECO configuration on the layout of commit 89a931c (record
-r21).
+commit 1561473 (record [r17](runs/r17_signoff_record.rst); record r23 gave
+the same figures on the rebuilt layout, with 19 of 20 control mutants and
+1.80 s of bench), release 1.3 from that of the ECO configuration on the
+layout of commit 89a931c (record r21).
 
 | figure | release 1.2 | release 1.3 |
 |---|---|---|
