@@ -21,7 +21,8 @@ passed. That configuration then ran whole with ``--record`` on the rebuilt
 layout and passed (SIGNOFF PASS, 28 checks, the figures of record r17 to
 the last digit, record r23), and its release run in a fresh clone of
 commit 7d345b5 rebuilt both layouts with the same checksums and ended in
-SIGNOFF PASS with the release bars (record r24).
+SIGNOFF PASS with the release bars, followed in the same clone by the ECO
+configuration, which passed the release bars again (record r24).
 
 Changes
 ~~~~~~~
@@ -104,10 +105,6 @@ mutants, 19 of 20) and r21 (release 1.3):
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-* The ECO configuration's release run (record r22) was made at commit
-  683ca36. The commits after it change the hand-off views, the make files
-  and the documents, which its sign-off does not read, and its layout is
-  rebuilt with the same checksum.
 * The hand-off views read +4.1 ps of hold at FF on the input path from
   ``scan_in[4]``, with no driving cell at the port; the chip's driver adds
   to it.

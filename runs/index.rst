@@ -284,11 +284,13 @@ estimates.
      - 0
      - 98,535
      - 58.4%
-   * - *Release run of the release 1.2 configuration for release 1.3* (r24)
+   * - *Release run of both configurations of release 1.3* (r24)
      - 7d345b5 (release 1.2 layout of 1561473, ECO layout of 89a931c)
-     - sign-off (whole, ``--release``, release 1.2 configuration) in a fresh
-       clone, SIGNOFF PASS, record 18 of 18; both layouts rebuilt with
-       their checksums; CI 16 of 16 beside it
+     - sign-off (whole, ``--release``) in a fresh clone: release 1.2
+       configuration SIGNOFF PASS (29 checks), ECO configuration SIGNOFF
+       PASS (30 checks), record 18 of 18 each; both layouts rebuilt with
+       their checksums; CI 16 of 16 beside it; figures of the release 1.2
+       configuration (ECO: as r22)
      - func +14.3/+90.8/+126.0; shift +438.8/+519.7/+562.1 (SS/TT/FF)
      - 0 everywhere
      - func +15.1/+9.7/+6.1; shift +15.1/+9.7/+6.1 (SS/TT/FF)

@@ -1,18 +1,20 @@
-Release run of the release 1.2 configuration for release 1.3
-============================================================
+Release run of both configurations of release 1.3
+=================================================
 
 The release run of record r22 stopped its sign-off of the release 1.2
-configuration after 11 checks. This run judged that configuration with the
-release bars in a fresh clone of commit 7d345b5, made beside the project's
-folder so that the lock check compares the locked files, with ``build/`` a
-link to an empty cache folder. It made the three calls of ``make signoff``
-by hand, with the release configuration's sign-off alone at the end:
+configuration after 11 checks. This run judged that configuration, and then
+the ECO configuration again, with the release bars in a fresh clone of
+commit 7d345b5, made beside the project's folder so that the lock check
+compares the locked files, with ``build/`` a link to an empty cache folder.
+It made the calls of ``make signoff`` by hand: the layouts, the project's
+checks, and the two sign-off runs, the release 1.2 configuration first:
 
 ::
 
-  make -j3 route final eco-final                      14 minutes 31 seconds
+  make -j3 route final eco-final                             14 minutes 31 seconds
   make -j3 handoff checks scan-check bench ... eco-picture   15 minutes 22 seconds
   signoff run signoff/rcu.toml -j 6 --release --out build/signoff/rcu
+  signoff run signoff/rcu_eco.toml -j 6 --release --out build/signoff/rcu_eco
 
 The second call's targets are the ``SIGNOFF_PREREQUISITES`` of the make
 file, read from it. Both final DEFs came out with the checksums of the
@@ -91,9 +93,59 @@ workload run, port register skew 32.6 ps against the bar of 35.7 ps, drop
 mutants caught, 100% of lines and branches. The bench's twelve runs took
 1.44 s of simulation.
 
-With record r22, whose release run passed the ECO configuration with the
-release bars, both configurations of release 1.3 have now passed with the
-release bars from fresh clones.
+
+
+ECO configuration
+-----------------
+
+After that run, ``signoff run signoff/rcu_eco.toml -j 6 --release --out
+build/signoff/rcu_eco`` ran in the same clone on the ECO layout, in 1 hour
+19 minutes::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 45 s
+  PASS  structure    7 of 7 items passed, 51 s
+  PASS  placement    4 of 4 items passed, 53 s
+  PASS  grid         7 of 7 items passed, 88 s
+  PASS  design       14 of 14 items passed, 162 s
+  PASS  crossings    8 of 8 items passed, 167 s
+  PASS  frozen       7 of 7 items passed, 325 s
+  PASS  macros       7 of 7 items passed, 380 s
+  PASS  equiv        6 of 6 items passed, 406 s
+  PASS  coverage     3 of 3 items passed, 407 s
+  PASS  bench        16 of 16 items passed, 408 s
+  PASS  lvs          7 of 7 items passed, 474 s
+  PASS  rtl          7 of 7 items passed, 592 s
+  PASS  parasitics   3 of 3 items passed, 681 s
+  PASS  electrical   13 of 13 items passed, 681 s
+  PASS  slack        42 of 42 items passed, 683 s
+  PASS  corners      11 of 11 items passed, 683 s
+  PASS  power        4 of 4 items passed, 1246 s
+  PASS  ir           2 of 2 items passed, 1516 s
+  PASS  routing      6 of 6 items passed, 1566 s
+  PASS  gatesim      24 of 24 items passed, 1644 s
+  PASS  drc          3 of 3 items passed, 2284 s
+  PASS  mutants      2 of 2 items passed, 2370 s
+  PASS  clocks       16 of 16 items passed, 4724 s
+  PASS  constrained  19 of 19 items passed, 4724 s
+  PASS  exceptions   3 of 3 items passed, 4724 s
+  PASS  sdc          21 of 21 items passed, 4726 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        9 of 9 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS rcu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every check passed with the release bars, the lock check among them (in the
+clone of record r22 it had nothing to compare), and the record check found
+all 18 recorded figures within 2% (each equal to record r21's): setup at SS
++12.6 ps in func and +224.0 ps in shift, hold at FF +6.1 ps in both modes,
+power 158.8 mW, port register skew 30.9 ps, drop 2.59% and 2.37%, and the
+ECO's goals within their bounds (425, 18, 0, 0 and 782). The bench's twelve
+runs took 1.63 s of simulation. Both configurations of release 1.3 have thus
+passed with the release bars in one fresh clone of one commit.
 
 CI
 --
@@ -106,10 +158,6 @@ closing netlist and their bad case.
 What went unchecked
 -------------------
 
-* The ECO configuration was not judged again in this clone; its release run
-  is record r22, at commit 683ca36. The commits after it change the
-  hand-off views, the make files and the documents, none of which its
-  sign-off reads, and its layout came out with the same checksum here.
 * ``make signoff`` itself was not run from an empty build after its change
   to build the layouts first; this run made its calls by hand.
 * What sign-off's notes say it left out, as in record r23.

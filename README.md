@@ -14,8 +14,9 @@ stack cut to M1 to M7, at 1.4 GHz.
 
 ## Status
 
-**Release 1.3, signed off with the release bars on both configurations:
-the ECO layout and the release 1.2 layout.**
+**Release 1.3, signed off with the release bars on both configurations,
+the ECO layout and the release 1.2 layout, in one fresh clone of commit
+7d345b5.**
 Release 1.3 adds the first-error register `ERR_FIRST` (APB offset 0x018,
 see the *Ulundi-RCU interface*, section First error) as a functional ECO on
 the release 1.2 layout, and kills the mutant survivor that release 1.2 left
@@ -42,7 +43,9 @@ digit (record [r23](runs/r23_release12_record.rst)), and its release run
 in a fresh clone of commit 7d345b5 with `build/` empty rebuilt both layouts
 with the same checksums, passed every project check of `make signoff`, and
 ended in **SIGNOFF PASS** with the release bars, 29 checks passed and every
-recorded figure within 2% (record [r24](runs/r24_release.rst)).
+recorded figure within 2%; the ECO configuration then passed the release
+bars again in the same clone, 30 checks with the lock compared (record
+[r24](runs/r24_release.rst)).
 `runs/signoff.csv` holds the figures of both configurations. `.ci/run`
 passes in a fresh clone of commit 7d345b5 with an empty `HOME` (16 steps
 in 27.3 minutes, beside the sign-off run of record r24).
@@ -101,11 +104,6 @@ Open and weak points:
   could start ahead of the layout and the scan check found no netlist. The
   release runs of records r22 and r24 made those two calls by hand; the
   target itself was not run from an empty build after the change.
-- The ECO configuration's release run (record r22) was made at commit
-  683ca36 and was not repeated at the commit of this release. The commits
-  after it change the hand-off views, the make files and the documents,
-  none of which its sign-off reads, and the ECO layout rebuilds with the
-  same checksum (record r24).
 - The hand-off views read +4.1 ps of hold at FF in func on the input path
   from `scan_in[4]`, since they give the ports no driving cell; sign-off,
   with `BUFx4f_ASAP7_75t_L` at every input, reads +6.1 ps at worst.
@@ -152,8 +150,9 @@ Open and weak points:
 Every figure below comes from the release 1.3 ECO layout of commit 89a931c,
 judged by the sign-off run with `--record`
 ([runs/r21_signoff_record.rst](runs/r21_signoff_record.rst)) at commit
-5988e49 and reproduced by the release run of commit 683ca36
-([runs/r22_release.rst](runs/r22_release.rst)), unless its source says
+5988e49 and reproduced by the release runs of commits 683ca36
+([runs/r22_release.rst](runs/r22_release.rst)) and 7d345b5
+([runs/r24_release.rst](runs/r24_release.rst)), unless its source says
 otherwise. Figures on paths through an SRAM
 rest on the typical-only view of `fakeram_256x128` and are estimates, and so
 are power and IR drop, which take the SRAM power as 2.0 mW a macro.
