@@ -357,7 +357,7 @@ resets table and the unmapped offsets.
      - Every event is captured at the edge at which it sets, or would set,
        its bit.
      - ``+test=errors`` (every kind on every port with ``ERR_STATUS`` left
-       set), ``make eco-proof``
+       set), ``make err-first-proof``
    * - 29
      - Two beat errors captured inside the access window of a clear. The
        outcome was tied to the edge a, which is not seen at the ports, and
@@ -397,7 +397,7 @@ resets table and the unmapped offsets.
      - low
      - Stitched by location like every core flop, with chain lengths taken
        from the stitched netlist.
-     - ``make eco-scan-check`` (17 chains, one of them 7 flops longer)
+     - ``make scan-check`` (17 chains, with the seven flops stitched by location)
    * - 34
      - Wording: "first" where the first captured is meant, ``VALID`` after a
        clear with an event of the same edge, the drain edge named n in the
@@ -412,7 +412,7 @@ resets table and the unmapped offsets.
      - medium
      - The rule is proved on the register unit against a reference, and a
        copy whose clear drops the event fails the proof.
-     - ``make eco-proof``
+     - ``make err-first-proof``
    * - 36
      - A beat on port 6 sampled one edge before the sender samples a credit
        pulse was taken without a flag. When a pulse counts as held was not

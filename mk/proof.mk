@@ -36,3 +36,38 @@ mutant-proof: mutant-proof-case
 	@cd $(PROOF_DIR)/survivor && timeout $(PROOF_LIMIT_S) sby -f proof.sby induction > sby.log 2>&1; \
 	echo "induction: $$(cat proof_induction/status 2>/dev/null || echo no status)"; \
 	grep -qx 'PASS.*' proof_induction/status 2>/dev/null
+
+# PROOF OF THE FIRST-ERROR REGISTER
+# The register unit beside a reference of ERR_FIRST, with the clock gates
+# held open. An event in the cycle of a clear cannot be told from one a cycle
+# later at the ports, so this rule rests on the proof. The bad case, whose
+# clear drops such an event, must fail it.
+ERR_FIRST_PROOF := $(PROOF_DIR)/err_first
+ERR_FIRST_BAD := tests/cases/err_first_clear_late.patch
+ERR_FIRST_LIMIT_S ?= 900
+
+# err_first_proof NAME, FOLDER OF rcu_regs.v
+define err_first_proof
+rm -rf $(ERR_FIRST_PROOF)/$(1)
+mkdir -p $(ERR_FIRST_PROOF)/$(1)
+printf '%s\n' "[options]" "mode prove" "" "[engines]" "abc pdr" "" "[script]" \
+    "read_verilog -sv proof_clock_gate.v" "read_verilog -sv rcu_regs.v" \
+    "read_verilog -sv -formal proof_err_first.sv" "prep -flatten -top proof_err_first" "" "[files]" \
+    $(abspath scripts/proof_clock_gate.v) $(abspath $(2)/rcu_regs.v) $(abspath scripts/proof_err_first.sv) \
+    > $(ERR_FIRST_PROOF)/$(1)/proof.sby
+cd $(ERR_FIRST_PROOF)/$(1) && timeout $(ERR_FIRST_LIMIT_S) sby -f proof.sby > sby.log 2>&1; \
+    echo "$(1): $$(cat proof/status 2>/dev/null || echo no status)"
+endef
+
+.PHONY: err-first-proof err-first-proof-case
+err-first-proof-case:
+	rm -rf $(ERR_FIRST_PROOF)/bad_copy
+	mkdir -p $(ERR_FIRST_PROOF)/bad_copy/rtl
+	cp rtl/rcu_regs.v $(ERR_FIRST_PROOF)/bad_copy/rtl/
+	patch -s -d $(ERR_FIRST_PROOF)/bad_copy -p1 < $(ERR_FIRST_BAD) || { echo "$(ERR_FIRST_BAD) does not apply"; exit 2; }
+	$(call err_first_proof,bad_case,$(ERR_FIRST_PROOF)/bad_copy/rtl)
+	grep -qx 'FAIL.*' $(ERR_FIRST_PROOF)/bad_case/proof/status
+
+err-first-proof: err-first-proof-case
+	$(call err_first_proof,design,rtl)
+	grep -qx 'PASS.*' $(ERR_FIRST_PROOF)/design/proof/status

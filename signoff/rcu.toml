@@ -13,3 +13,10 @@ synth = "$synth"
 def = "$final/rcu.def"
 gds = "$final/rcu.gds"
 
+
+# FIRST-ERROR REGISTER
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.acc_wdata", "u_apb.acc_strb"]
+to = ["u_regs.first_valid", "u_regs.first_kind", "u_regs.first_port"]
+reason = "the ERR_FIRST clear takes write data bit 0 and strobe 0, held in pclk from the request toggle until the acknowledge, only in the access cycle that follows the synchronized request toggle"

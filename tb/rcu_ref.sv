@@ -15,6 +15,12 @@ package rcu_ref;
   localparam int DRAIN_RUN     = 2;        // drain requests in a row that may cover one bank
   localparam int WAIT_BOUND    = PORTS * DRAIN_RUN + PORTS - 1;   // cycles a port with queued beats goes without a grant
 
+  // CAPTURE DELAYS OF ERR_FIRST
+  localparam int CAPTURE_BEAT  = 4;        // from the edge that samples the beat
+  localparam int CAPTURE_DESC  = 1;        // from the edge that samples desc_ready
+  localparam int CAPTURE_DRAIN = 3;        // from the edge that samples the request
+  localparam int CAPTURE_HASH  = 1;        // from the edge that performs the refused write
+
   // REGISTER MAP
   localparam logic [11:0] REG_ID             = 12'h000;
   localparam logic [11:0] REG_HASH_MASK      = 12'h004;
@@ -22,6 +28,7 @@ package rcu_ref;
   localparam logic [11:0] REG_COUNTER_CLEAR  = 12'h00C;
   localparam logic [11:0] REG_SLOT_BUSY      = 12'h010;
   localparam logic [11:0] REG_SLOT_RELEASED  = 12'h014;
+  localparam logic [11:0] REG_ERR_FIRST      = 12'h018;
   localparam logic [11:0] REG_BEATS_WRITTEN  = 12'h020;
   localparam logic [11:0] REG_BEATS_DROPPED  = 12'h024;
   localparam logic [11:0] REG_REPLAYS        = 12'h028;
@@ -48,6 +55,49 @@ package rcu_ref;
   typedef enum int {FREE = 0, ARMED = 1, RELEASED = 2} slot_state_t;
   typedef enum int {BEAT_WRITTEN, BEAT_CREDIT, BEAT_STALE, BEAT_RANGE} beat_fate_t;
   typedef enum int {DESC_OK, DESC_COUNT, DESC_RANGE} desc_fate_t;
+
+  // An error event or an ERR_FIRST clear. Its core edge is known to lie from low to high.
+  typedef struct {
+    int low;
+    int high;
+    bit clear;
+    bit optional;                          // a clear that an APB reset abandoned may not happen at all
+    bit cut;                               // the edge of a read, used only while listing outcomes
+    int kind;
+    int port;
+  } first_item_t;
+
+  typedef first_item_t first_list_t [$];
+  typedef logic [31:0] word_list_t [$];
+  typedef int edge_list_t [$];
+
+  localparam int LAST_EDGE = 32'h3FFF_FFFF;
+
+  function automatic logic [31:0] first_word(int kind, int port);
+    return {21'd0, 3'(port), 1'b0, 3'(kind), 3'd0, 1'b1};
+  endfunction
+
+  function automatic string first_text(logic [31:0] word);
+    if (!word[0])
+      return $sformatf("%h (empty)", word);
+    return $sformatf("%h (kind %0d port %0d)", word, word[6:4], word[10:8]);
+  endfunction
+
+  function automatic void add_word(ref word_list_t words, input logic [31:0] word);
+    foreach (words[i])
+      if (words[i] === word)
+        return;
+    words.push_back(word);
+  endfunction
+
+  function automatic void add_edge(ref edge_list_t edges, input int value, input int low, input int high);
+    if (value < low || value > high)
+      return;
+    foreach (edges[i])
+      if (edges[i] == value)
+        return;
+    edges.push_back(value);
+  endfunction
 
   // ERROR REPORTING
   int unsigned error_count = 0;
@@ -148,6 +198,10 @@ package rcu_ref;
     int unsigned errors;
     bit duplicates_sent;                   // set while a test breaks the send-once rule on purpose
 
+    // ERR_FIRST is one of first_states before the edges of first_items.
+    first_item_t first_items [$];
+    logic [31:0] first_states [$];
+
     function new();
       core_reset();
     endfunction
@@ -167,6 +221,8 @@ package rcu_ref;
       hash_mask = '0;
       err_status = '0;
       duplicates_sent = 0;
+      first_items.delete();
+      first_states = '{32'd0};
       clear_counters();
     endfunction
 
@@ -182,9 +238,10 @@ package rcu_ref;
       errors = 0;
     endfunction
 
-    function void flag(int index);
+    function void flag(int index, int capture_low, int capture_high, int port = 0);
       err_status[index] = 1'b1;
       errors++;
+      first_items.push_back('{capture_low, capture_high, 0, 0, 0, index, port});
     endfunction
 
     function bit all_free();
@@ -216,11 +273,11 @@ package rcu_ref;
       s = int'(word[4:0]);
       case (descriptor_fate(word))
         DESC_COUNT: begin
-          flag(ERR_DESC_COUNT);
+          flag(ERR_DESC_COUNT, edge_index + CAPTURE_DESC, edge_index + CAPTURE_DESC);
           desc_refused++;
         end
         DESC_RANGE: begin
-          flag(ERR_DESC_RANGE);
+          flag(ERR_DESC_RANGE, edge_index + CAPTURE_DESC, edge_index + CAPTURE_DESC);
           desc_refused++;
         end
         default: begin
@@ -253,17 +310,20 @@ package rcu_ref;
       return BEAT_WRITTEN;
     endfunction
 
-    function beat_fate_t beat_sent(logic [15:0] tag, logic [127:0] value, bit without_credit, int edge_index);
+    function beat_fate_t beat_sent(logic [15:0] tag, logic [127:0] value, bit without_credit, int edge_index,
+                                   int port);
       beat_fate_t fate;
       int s;
       int k;
+      int capture;
       s = int'(tag[11:7]);
       k = int'(tag[6:0]);
+      capture = edge_index + CAPTURE_BEAT;
       fate = without_credit ? BEAT_CREDIT : beat_fate(tag);
       case (fate)
-        BEAT_CREDIT: flag(ERR_CREDIT);
-        BEAT_STALE:  flag(ERR_BEAT_STALE);
-        BEAT_RANGE:  flag(ERR_BEAT_RANGE);
+        BEAT_CREDIT: flag(ERR_CREDIT, capture, capture, port);
+        BEAT_STALE:  flag(ERR_BEAT_STALE, capture, capture, port);
+        BEAT_RANGE:  flag(ERR_BEAT_RANGE, capture, capture, port);
         default: begin
           if (beat_present[s][k] && !duplicates_sent)
             report_error($sformatf("bench sent beat %0d of slot %0d twice", k, s));
@@ -303,9 +363,9 @@ package rcu_ref;
       row_data = '0;
       refused = 1;
       if (state[s] != RELEASED)
-        flag(ERR_DRAIN_STATE);
+        flag(ERR_DRAIN_STATE, edge_index + CAPTURE_DRAIN, edge_index + CAPTURE_DRAIN);
       else if (row >= tile_rows(count[s]))
-        flag(ERR_DRAIN_RANGE);
+        flag(ERR_DRAIN_RANGE, edge_index + CAPTURE_DRAIN, edge_index + CAPTURE_DRAIN);
       else begin
         refused = 0;
         for (int lane = 0; lane < 8; lane++)
@@ -329,7 +389,7 @@ package rcu_ref;
       word = {address[11:2], 2'b00};
       if (word >= 12'h100 && word < 12'h200)
         return 1;
-      return word <= REG_SLOT_RELEASED || (word >= REG_BEATS_WRITTEN && word <= REG_ERRORS);
+      return word <= REG_SLOT_RELEASED || word == REG_ERR_FIRST || (word >= REG_BEATS_WRITTEN && word <= REG_ERRORS);
     endfunction
 
     function logic [31:0] read_value(logic [11:0] address);
@@ -348,6 +408,7 @@ package rcu_ref;
         REG_ERR_STATUS:     value = {24'd0, err_status};
         REG_SLOT_BUSY:      for (int i = 0; i < SLOTS; i++) value[i] = state[i] != FREE;
         REG_SLOT_RELEASED:  for (int i = 0; i < SLOTS; i++) value[i] = state[i] == RELEASED;
+        REG_ERR_FIRST:      value = first_value();
         REG_BEATS_WRITTEN:  value = beats_written;
         REG_BEATS_DROPPED:  value = beats_dropped;
         REG_REPLAYS:        value = replays;
@@ -361,8 +422,11 @@ package rcu_ref;
       return value;
     endfunction
 
-    // Applies a completed write and returns whether it must end with PSLVERR.
-    function bit write_done(logic [11:0] address, logic [31:0] value, logic [3:0] strobe);
+    // Applies a completed write and returns whether it must end with PSLVERR. The access window
+    // spans the core edges first_edge to last_edge, and the core performs the write at an edge a
+    // with a and a+1 both in it.
+    function bit write_done(logic [11:0] address, logic [31:0] value, logic [3:0] strobe, int first_edge = 0,
+                            int last_edge = 0);
       logic [11:0] word;
       word = {address[11:2], 2'b00};
       if (!mapped(address))
@@ -370,7 +434,7 @@ package rcu_ref;
       case (word)
         REG_HASH_MASK: begin
           if (!all_free()) begin
-            flag(ERR_HASH_BUSY);
+            flag(ERR_HASH_BUSY, first_edge + CAPTURE_HASH, last_edge - 1 + CAPTURE_HASH);
             return 1;
           end
           if (strobe[0])
@@ -386,9 +450,184 @@ package rcu_ref;
           if (strobe[0] && value[0])
             clear_counters();
         end
+        REG_ERR_FIRST: begin
+          if (strobe[0] && value[0])
+            first_items.push_back('{first_edge, last_edge - 1, 1, 0, 0, 0, 0});
+        end
         default: ;
       endcase
       return 0;
+    endfunction
+
+    // FIRST ERROR
+    // Items whose windows overlap form a group. Every placement of the group's items within their
+    // windows is tried from every value that the register may hold before the group. Only the
+    // order against the other items matters, so a window is tried at its ends and next to them.
+    function logic [31:0] first_step(logic [31:0] state, first_list_t group, edge_list_t edges);
+      edge_list_t order;
+      int cut_edge;
+      int kind;
+      int port;
+      bit clear;
+      cut_edge = LAST_EDGE;
+      foreach (group[i])
+        if (group[i].cut)
+          cut_edge = edges[i];
+      foreach (group[i])
+        if (!group[i].cut)
+          add_edge(order, edges[i], 0, cut_edge);
+      order.sort();
+      foreach (order[o]) begin
+        clear = 0;
+        kind = 8;
+        port = 8;
+        foreach (group[i]) begin
+          if (group[i].cut || edges[i] != order[o])
+            continue;
+          if (group[i].clear)
+            clear = 1;
+          else if (group[i].kind < kind || (group[i].kind == kind && group[i].port < port)) begin
+            kind = group[i].kind;
+            port = group[i].port;
+          end
+        end
+        if (clear)
+          state = kind < 8 ? first_word(kind, port) : 32'd0;
+        else if (!state[0] && kind < 8)
+          state = first_word(kind, port);
+      end
+      return state;
+    endfunction
+
+    function word_list_t first_group(word_list_t states, first_list_t group);
+      word_list_t result;
+      edge_list_t options;
+      edge_list_t own;
+      edge_list_t edges;
+      int option_first [$];
+      int option_count [$];
+      int pick [$];
+      int i;
+      foreach (group[g]) begin
+        own.delete();
+        add_edge(own, group[g].low, group[g].low, group[g].high);
+        add_edge(own, group[g].high, group[g].low, group[g].high);
+        if (group[g].low != group[g].high || group[g].cut)
+          foreach (group[j])
+            for (int step = -1; step <= 1; step++) begin
+              add_edge(own, group[j].low + step, group[g].low, group[g].high);
+              add_edge(own, group[j].high + step, group[g].low, group[g].high);
+            end
+        if (group[g].optional)
+          own.push_back(LAST_EDGE + 1);
+        option_first.push_back(options.size());
+        option_count.push_back(own.size());
+        foreach (own[k])
+          options.push_back(own[k]);
+        pick.push_back(0);
+      end
+      forever begin
+        edges.delete();
+        foreach (group[g])
+          edges.push_back(options[option_first[g] + pick[g]]);
+        foreach (states[s])
+          add_word(result, first_step(states[s], group, edges));
+        i = 0;
+        while (i < group.size()) begin
+          pick[i]++;
+          if (pick[i] < option_count[i])
+            break;
+          pick[i] = 0;
+          i++;
+        end
+        if (i == group.size())
+          break;
+      end
+      return result;
+    endfunction
+
+    // The values that a read may return when the register is sampled after an edge from read_low
+    // to read_high.
+    function word_list_t first_outcomes(int read_low, int read_high);
+      first_list_t items;
+      first_list_t group;
+      first_item_t held;
+      word_list_t states;
+      int reach;
+      int i;
+      int j;
+      bit has_cut;
+      items = first_items;
+      items.push_back('{read_low, read_high, 0, 0, 1, 0, 0});
+      for (i = 1; i < items.size(); i++) begin
+        held = items[i];
+        j = i - 1;
+        while (j >= 0 && items[j].low > held.low) begin
+          items[j + 1] = items[j];
+          j--;
+        end
+        items[j + 1] = held;
+      end
+      states = first_states;
+      i = 0;
+      while (i < items.size()) begin
+        group.delete();
+        reach = items[i].high;
+        has_cut = 0;
+        while (i < items.size() && (group.size() == 0 || items[i].low <= reach)) begin
+          group.push_back(items[i]);
+          if (items[i].high > reach)
+            reach = items[i].high;
+          has_cut |= items[i].cut;
+          i++;
+        end
+        states = first_group(states, group);
+        if (has_cut)
+          break;
+      end
+      return states;
+    endfunction
+
+    function logic [31:0] first_value();
+      word_list_t states;
+      states = first_outcomes(LAST_EDGE, LAST_EDGE);
+      return states[0];
+    endfunction
+
+    // After a read the register is known, and items that can no longer change it are dropped.
+    function void first_hold(logic [31:0] value, int low, int high);
+      first_list_t kept;
+      foreach (first_items[i])
+        if (value[0] ? first_items[i].low > high : first_items[i].high > low)
+          kept.push_back(first_items[i]);
+      first_items = kept;
+      first_states = '{value};
+    endfunction
+
+    // A read shows the register as it was before the edge a that performs it, that is after an
+    // edge from first_edge - 1 to last_edge - 2.
+    function void first_read(logic [31:0] value, int first_edge, int last_edge);
+      word_list_t allowed;
+      string text;
+      bit found;
+      allowed = first_outcomes(first_edge - 1, last_edge - 2);
+      found = 0;
+      text = "";
+      foreach (allowed[i]) begin
+        found |= allowed[i] === value;
+        text = {text, " ", first_text(allowed[i])};
+      end
+      if (!found)
+        report_error($sformatf("ERR_FIRST read %s in the access window from edge %0d to %0d, expected%s",
+                               first_text(value), first_edge, last_edge, text));
+      first_hold(value, first_edge - 1, last_edge - 2);
+    endfunction
+
+    // A clear abandoned by an APB reset is performed after the edge first_edge or not at all. It
+    // is never performed when no access phase was sampled (first_edge 0).
+    function void first_abandoned_clear(int first_edge, int last_edge);
+      if (first_edge > 0)
+        first_items.push_back('{first_edge, last_edge, 1, 1, 0, 0, 0});
     endfunction
   endclass
 

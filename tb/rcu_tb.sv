@@ -623,7 +623,7 @@ module rcu_tb;
         credits[p]--;
       if (head.kind == KIND_WRITE)
         unsent[slot]--;
-      fate = model.beat_sent(head.tag, head.data, !spend, cycle + 1);
+      fate = model.beat_sent(head.tag, head.data, !spend, cycle + 1, p);
       if ((head.kind == KIND_WRITE && fate != BEAT_WRITTEN) || (head.kind == KIND_STALE && fate != BEAT_STALE) ||
           (head.kind == KIND_RANGE && fate != BEAT_RANGE) || (head.kind == KIND_LATE && fate != BEAT_STALE))
         report_error($sformatf("bench sent beat %h of kind %0d on port %0d, which the model takes as %s",
@@ -658,6 +658,8 @@ module rcu_tb;
     bit          may_fail;
     realtime     setup_time;           // edge that samples the setup phase
     realtime     done_time;
+    int          first_edge;           // core edges at which the core may perform the access
+    int          last_edge;
   } apb_result_t;
 
   int   apb_waits_max = 0;
@@ -697,6 +699,7 @@ module rcu_tb;
         @(posedge pclk);
         if (waits == 0) begin
           // first sample of the access phase
+          result.first_edge = presetn ? cycle : 0;
           if (!rst_n || core_p_age == 0)
             result.must_fail = 1;
           else if (core_p_age == 1 || !core_up)
@@ -709,6 +712,7 @@ module rcu_tb;
         if ($isunknown(apb_pready))
           report_error($sformatf("unknown apb_pready at %0.1f ns", $realtime));
         if (apb_pready === 1'b1) begin
+          result.last_edge = cycle - 1;
           result.rdata = apb_prdata;
           result.slverr = apb_pslverr;
           if ($isunknown(apb_pslverr))
@@ -755,7 +759,7 @@ module rcu_tb;
     end
     if (result.reset_hit || (result.may_fail && result.slverr))
       return;
-    expected_error = model.write_done(address, value, strobe);
+    expected_error = model.write_done(address, value, strobe, result.first_edge, result.last_edge);
     if (result.slverr != expected_error)
       report_error($sformatf("write of %h to %h ended with PSLVERR %b, expected %b", value, address,
                              result.slverr, expected_error));
@@ -794,6 +798,11 @@ module rcu_tb;
     end
     if ($isunknown(result.rdata))
       report_error($sformatf("read of %h returned unknown bits %h", address, result.rdata));
+    if ({address[11:2], 2'b00} == REG_ERR_FIRST) begin
+      if (!result.reset_hit)
+        model.first_read(result.rdata, result.first_edge, result.last_edge);
+      return;
+    end
     expected = model.read_value(address);
     if ({address[11:2], 2'b00} == REG_REPLAYS && !model.replays_known)
       exact = 0;
@@ -822,6 +831,7 @@ module rcu_tb;
     apb_check(REG_TILES_RELEASED);
     apb_check(REG_ROWS_DRAINED);
     apb_check(REG_ERRORS);
+    apb_check(REG_ERR_FIRST);
   endtask
 
   task automatic check_slot_registers(int slot);
