@@ -13,4 +13,3 @@ LAYOUT_STEPS := tools/layout.tcl
 include tools/sim.mk
 include tools/impl.mk
 include tools/scan.mk
-include tools/eco.mk
