@@ -316,8 +316,14 @@ outcomes:
   slot again. Its write can come after the release, so a row requested soon
   after the release may return the lane's earlier data. If the slot is freed
   and armed again before that write, the beat may be counted into the new
-  tile.
+  tile. Its data goes to the store place computed from the old descriptor,
+  so the new tile can be released with that lane holding the old beat and
+  one of its own beats uncounted.
 * If it is checked after the release, it is dropped as stale.
+
+Such a beat can only be a duplicate. With each index sent once, the count
+reaches the expected count only when every beat of the tile has been
+written, so no beat of the tile is granted after the release.
 
 Descriptor port
 ---------------

@@ -197,6 +197,7 @@ package rcu_ref;
     int unsigned rows_drained;
     int unsigned errors;
     bit duplicates_sent;                   // set while a test breaks the send-once rule on purpose
+    bit sample_order_writes;               // beats are written as sampled, and those of one edge in one cycle
 
     // ERR_FIRST is one of first_states before the edges of first_items.
     first_item_t first_items [$];
@@ -221,6 +222,7 @@ package rcu_ref;
       hash_mask = '0;
       err_status = '0;
       duplicates_sent = 0;
+      sample_order_writes = 1;
       first_items.delete();
       first_states = '{32'd0};
       clear_counters();
@@ -252,7 +254,7 @@ package rcu_ref;
     endfunction
 
     function bit awaiting_release(int s);
-      return state[s] == ARMED && written[s] == count[s];
+      return state[s] == ARMED && written[s] >= count[s];
     endfunction
 
     // DESCRIPTORS
@@ -330,11 +332,14 @@ package rcu_ref;
           beat_present[s][k] = 1;
           beat_data[s][k] = value;
           beats_written++;
-          // Once a duplicate has completed the count, a later beat is written but not counted.
+          // Once a duplicate has completed the count, a later beat is written but not counted. A
+          // beat written in the cycle that completes the count is counted with it.
           if (written[s] < count[s]) begin
             written[s]++;
             last_write_edge[s] = edge_index;
           end
+          else if (sample_order_writes && edge_index == last_write_edge[s])
+            written[s]++;
         end
       endcase
       if (fate != BEAT_WRITTEN)
@@ -342,11 +347,19 @@ package rcu_ref;
       return fate;
     endfunction
 
+    // A beat of the slot's previous tile, written after the slot was armed again, counted into
+    // the new tile at the store place of beat k.
+    function void carried_beat(int s, int k, logic [127:0] value);
+      written[s]++;
+      beat_present[s][k] = 1;
+      beat_data[s][k] = value;
+    endfunction
+
     // RELEASES
     function void release_seen(int s, int edge_index);
       if (state[s] != ARMED)
         report_error($sformatf("release of slot %0d at edge %0d while it is %s", s, edge_index, state[s].name()));
-      else if (written[s] != count[s])
+      else if (written[s] < count[s])
         report_error($sformatf("release of slot %0d at edge %0d with %0d of %0d beats written",
                                s, edge_index, written[s], count[s]));
       else if (edge_index < last_write_edge[s] + RELEASE_DELAY)

@@ -27,6 +27,31 @@
     send_queue[port].push_back(entry);
   endtask
 
+  // One beat queued twice with the same data, as a sender that repeats a return would. The
+  // repeat goes after lag idle cycles of its port.
+  task automatic push_repeated(int first_port, int second_port, int slot, int beat, int lag = 0,
+                               output logic [127:0] value);
+    queued_beat_t entry;
+    entry.tag = make_tag(model.generation[slot], slot, beat);
+    entry.data = beat_value(model.generation[slot], slot, beat);
+    entry.kind = KIND_WRITE;
+    send_queue[first_port].push_back(entry);
+    repeat (lag)
+      push_gap(second_port);
+    send_queue[second_port].push_back(entry);
+    unsent[slot] += 2;
+    value = entry.data;
+  endtask
+
+  // Beats of an armed tile that fall in the given bank.
+  function automatic int_queue_t bank_beats(int slot, int bank);
+    int_queue_t beats;
+    for (int k = 0; k < model.count[slot]; k++)
+      if (beat_bank(model.base[slot] + k / 8, k % 8, model.hash_mask) == bank)
+        beats.push_back(k);
+    return beats;
+  endfunction
+
   task automatic check_figure_window(string name);
     $display("FIGURE intake_beats_per_cycle %0.3f", real'(window_beats) / real'(window_end - window_start));
     $display("FIGURE drain_beats_per_cycle %0.3f", 8.0 * real'(window_rows) / real'(window_end - window_start));
@@ -415,6 +440,88 @@
     end
     clear_errors();
     set_hash_mask(10'h000);
+    duplicate_replays();
+  endtask
+
+  // DUPLICATES IN THE REPLAY QUEUE
+  // A beat index sent twice with the same data meets a bank conflict, so one copy waits in its
+  // port's replay queue. The count takes a copy only while the slot is ARMED. Before each round a
+  // beat of slot 6 from a chosen port alone in that bank sets where the bank's round robin starts,
+  // so the sequence decides which copy waits. Either order gives the same outcome at the ports.
+  task automatic duplicate_replays();
+    int_queue_t   rival_beats;
+    int           starts [2] = '{7, 3};                                                 // port of the setting beat
+    int           triples [4][3] = '{'{3, 1, 2}, '{1, 3, 2}, '{6, 4, 5}, '{4, 6, 5}};   // original, rival, duplicate
+    logic [127:0] value;
+    wait_until_idle();
+    auto_drain = 1;
+    drain_shuffle = 0;
+    model.duplicates_sent = 1;
+    model.sample_order_writes = 0;
+    predict_replays = 1;
+    clear_counters();
+    load(6, model.generation[6] + 1, 264, TILE_BEATS, TRAFFIC_NONE);
+    wait_loaded();
+    rival_beats = bank_beats(6, beat_bank(262, 0, model.hash_mask));
+
+    // Both copies of the only beat of a tile in one edge, on ports 2 and 5. The first write
+    // completes the tile and the second comes after the release. Port 2 waits in one round and
+    // port 5 in the other.
+    foreach (starts[round]) begin
+      load(5, model.generation[5] + 1, 262, 1, TRAFFIC_NONE);
+      wait_loaded();
+      push_beat(starts[round], 6, rival_beats.pop_front(), KIND_WRITE);
+      wait_until_idle();
+      push_repeated(2, 5, 5, 0, 0, value);
+      model.replays += 1;
+      wait_until_idle();
+      check_slot_registers(5);
+    end
+
+    // A tile of two beats. The copies of beat 0 complete it, and beat 1 follows one edge or two
+    // edges later. One edge later it is written together with the replayed copy and counted in
+    // the completing cycle, so the written count ends at 3. Two edges later it passes its check
+    // before the release but is written after it, uncounted.
+    for (int lag = 1; lag <= 2; lag++) begin
+      load(5, model.generation[5] + 1, 262, 2, TRAFFIC_NONE);
+      wait_loaded();
+      push_repeated(1, 4, 5, 0, 0, value);
+      repeat (lag)
+        push_gap(6);
+      push_beat(6, 5, 1, KIND_WRITE);
+      model.replays += 1;
+      wait_until_idle();
+      if (lag == 1)
+        model.written[5]++;
+      check_slot_registers(5);
+    end
+
+    // Beat 1 is written first. Beat 0 then meets a beat of slot 6 for the same bank, and its
+    // duplicate joins them one edge later. In the first and third rounds the original loses to
+    // the rival and then to the duplicate, so it waits in the replay queue while the duplicate
+    // completes the tile. In the others the original completes it and the duplicate waits.
+    // Either way the copy written second comes after the release and is not counted.
+    foreach (triples[round]) begin
+      load(5, model.generation[5] + 1, 262, 2, TRAFFIC_NONE);
+      wait_loaded();
+      push_beat(7, 5, 1, KIND_WRITE);
+      push_beat(7, 6, rival_beats.pop_front(), KIND_WRITE);
+      wait_until_idle();
+      push_repeated(triples[round][0], triples[round][2], 5, 0, 1, value);
+      push_beat(triples[round][1], 6, rival_beats.pop_front(), KIND_WRITE);
+      model.replays += 2;
+      wait_until_idle();
+      check_slot_registers(5);
+    end
+    apb_check(REG_REPLAYS);
+    apb_check(REG_BEATS_WRITTEN);
+    predict_replays = 0;
+    model.sample_order_writes = 1;
+    model.duplicates_sent = 0;
+    for (int k = 0; k < TILE_BEATS; k++)
+      if (!model.beat_present[6][k])
+        push_beat(random_below(PORTS), 6, k, KIND_WRITE);
+    wait_until_idle();
   endtask
 
   // ERROR FLAGS
@@ -935,7 +1042,122 @@
     check_slot_registers(7);
     schedule_drain(7);
     wait_until_idle();
+    completing_cycle_beats();
+    late_beat_reload();
     clear_errors();
+  endtask
+
+  // BEATS IN THE COMPLETING CYCLE
+  // The last beats of a tile are sampled at one edge on their own ports, and the lanes of one row
+  // lie in eight banks, so all of them are written in the cycle that completes the count. They
+  // lie in row 0, which the drain requests at the first edge after the release.
+  task automatic completing_cycle_beats();
+    int counts [4] = '{8, 8, 24, 128};
+    int together [4] = '{2, 8, 8, 8};
+    int slot;
+    auto_drain = 1;
+    drain_shuffle = 0;
+    foreach (counts[i]) begin
+      slot = 12 + i;
+      load(slot, model.generation[slot] + 1, 300 + 16 * i, counts[i], TRAFFIC_NONE);
+      wait_loaded();
+      for (int k = 0; k < counts[i]; k++)
+        if (k >= 8 || k < 8 - together[i])
+          push_beat(random_below(PORTS), slot, k, KIND_WRITE);
+      wait_until_idle();
+      for (int j = 0; j < together[i]; j++)
+        push_beat((i + j) % PORTS, slot, 8 - together[i] + j, KIND_WRITE);
+      wait_until_idle();
+      check_slot_registers(slot);
+    end
+
+    // A duplicate written in the completing cycle is counted with it, so the written count ends
+    // one over. It lands in row 0 after the first copy, so the row holds the duplicate.
+    model.duplicates_sent = 1;
+    for (int order = 0; order < 2; order++) begin
+      slot = 16 + order;
+      load(slot, model.generation[slot] + 1, 380 + 2 * order, 16, TRAFFIC_NONE);
+      wait_loaded();
+      for (int k = 0; k < 15; k++)
+        push_beat(random_below(PORTS), slot, k, KIND_WRITE);
+      wait_until_idle();
+      push_beat(order == 0 ? 1 : 6, slot, 15, KIND_WRITE);
+      push_beat(order == 0 ? 6 : 1, slot, 3, KIND_WRITE);
+      wait_until_idle();
+      check_slot_registers(slot);
+    end
+    model.duplicates_sent = 0;
+    apb_check(REG_BEATS_WRITTEN);
+  endtask
+
+  // LATE BEAT AFTER A RELOAD
+  // Port 0 sends the only beat of slot 20 and repeats it one edge later, while 0 to 7 other ports
+  // send a beat of their own tiles to the same bank in that edge. Port 0 has just been granted,
+  // so the repeat is last in the bank's round robin and waits in the replay queue while the slot
+  // is released, drained, freed and armed again with a tile of eight beats. Each rival moves its
+  // grant one cycle later, and with all seven it comes after the arm. A repeat granted then may be
+  // counted into the new tile, which the written count shows as 1 before any beat of that tile.
+  // The store place of beat 0 then holds the repeat, so the tile is sent without beat 0 and
+  // released with the repeat in lane 0.
+  task automatic late_beat_reload();
+    apb_result_t  result;
+    logic [127:0] value;
+    int_queue_t   rival_beats [PORTS];
+    int           slot;
+    int           base;
+    int           bank;
+    int           written;
+    int           carried;
+    slot = 20;
+    base = 320;
+    carried = 0;
+    auto_drain = 1;
+    drain_shuffle = 0;
+    model.duplicates_sent = 1;
+    bank = beat_bank(base, 0, model.hash_mask);
+    for (int p = 1; p < PORTS; p++)
+      load(20 + p, model.generation[20 + p] + 1, 336 + 16 * p, TILE_BEATS, TRAFFIC_NONE);
+    wait_loaded();
+    for (int p = 1; p < PORTS; p++)
+      rival_beats[p] = bank_beats(20 + p, bank);
+
+    for (int rivals = 0; rivals < PORTS; rivals++) begin
+      load(slot, model.generation[slot] + 1, base, 1, TRAFFIC_NONE);
+      wait_loaded();
+      push_repeated(0, 0, slot, 0, 0, value);
+      for (int p = 1; p <= rivals; p++) begin
+        push_gap(p);
+        push_beat(p, 20 + p, rival_beats[p].pop_front(), KIND_WRITE);
+      end
+      load(slot, model.generation[slot] + 1, base, 8, TRAFFIC_NONE);
+      wait_until_idle();
+
+      apb_transfer(0, REG_SLOT_STATE + 12'(8 * slot), 32'h0, 4'h0, result);
+      written = int'(result.rdata[23:16]);
+      if (result.slverr || written > 1)
+        report_error($sformatf("slot %0d reads %h after a reload behind a repeated beat (%0d rivals)", slot,
+                               result.rdata, rivals));
+      else if (written == 1) begin
+        model.carried_beat(slot, 0, value);
+        carried++;
+      end
+      if (result.rdata !== model.read_value(REG_SLOT_STATE + 12'(8 * slot)))
+        report_error($sformatf("slot %0d reads %h after a reload behind a repeated beat, expected %h", slot,
+                               result.rdata, model.read_value(REG_SLOT_STATE + 12'(8 * slot))));
+      for (int k = written; k < 8; k++)
+        push_beat(random_below(PORTS), slot, k, KIND_WRITE);
+      wait_until_idle();
+    end
+    $display("late beat after a reload: counted into the new tile in %0d of %0d cases", carried, PORTS);
+    if (carried == 0)
+      report_error("no repeated beat was counted into the reloaded tile, so the case was not reached");
+
+    for (int p = 1; p < PORTS; p++)
+      for (int k = 0; k < TILE_BEATS; k++)
+        if (!model.beat_present[20 + p][k])
+          push_beat(random_below(PORTS), 20 + p, k, KIND_WRITE);
+    wait_until_idle();
+    model.duplicates_sent = 0;
   endtask
 
   // Traffic over 16 slots that reloads itself until stopped.
@@ -1034,6 +1256,7 @@
       cut_releases(offset, offset == 9);
 
     first_error_core_reset();
+    reset_first_edges();
   endtask
 
   // A core reset in mid-traffic empties ERR_FIRST. Errors sampled in the three cycles before the
@@ -1067,6 +1290,132 @@
       expect_first(32'd0);
       push_special(2, 10, 0, KIND_STALE);
       expect_first(first_word(ERR_BEAT_STALE, 2));
+    end
+  endtask
+
+  // FIRST EDGES AFTER A CORE RESET
+  // The test sets these pins after an edge, and the agents return them to idle at the next one,
+  // so each holds for one edge only. A beat or request marked taken is sampled from c3 on, and
+  // the model learns of it.
+  task automatic pin_beats(logic [7:0] ports, bit taken);
+    logic [15:0]  tag;
+    logic [127:0] value;
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p]) begin
+        tag = make_tag(0, random_below(SLOTS), random_below(TILE_BEATS));
+        value = beat_value(0, int'(tag[11:7]), int'(tag[6:0]));
+        in_valid[p] = 1'b1;
+        in_tag[16 * p +: 16] = tag;
+        in_data[128 * p +: 128] = value;
+        if (taken)
+          void'(model.beat_sent(tag, value, 1, cycle, p));
+      end
+  endtask
+
+  task automatic pin_drain(int slot, int row, bit last, bit taken);
+    bit            refused;
+    logic [1023:0] row_data;
+    drain_req_valid = 1'b1;
+    drain_req_slot  = 5'(slot);
+    drain_req_row   = 4'(row);
+    drain_req_last  = last;
+    if (taken) begin
+      model.drain_request(slot, row, last, cycle, refused, row_data);
+      expected_rows.push_back('{cycle, slot, row, refused, row_data});
+    end
+  endtask
+
+  task automatic pin_descriptor(logic [63:0] word);
+    desc_valid = 1'b1;
+    desc_data  = word;
+  endtask
+
+  // Beats, drain requests and descriptors at c1 and c2 are ignored without a flag. At c3 a beat
+  // is a credit violation, a drain request is refused with DRAIN_STATE, and a descriptor is
+  // written, so that the loader samples desc_ready at c5. A descriptor held from c1 or c2 is
+  // taken as if first sampled at c3. Every beat at c1 or c2 would be a credit violation if it
+  // were taken, and every request or descriptor there would be refused or would arm a slot.
+  task automatic reset_first_edges();
+    logic [31:0] expected [4];
+    int          slots [4][$] = '{'{1, 2, 3, 4}, '{6, 7, 8, 9}, '{10, 11}, '{12, 13, 14}};
+    int          rise;
+    int          ready;
+    expected[0] = first_word(ERR_CREDIT, 5);
+    expected[1] = first_word(ERR_DRAIN_STATE, 0);
+    expected[2] = first_word(ERR_CREDIT, 3);
+    expected[3] = first_word(ERR_DRAIN_STATE, 0);
+    auto_drain = 1;
+    for (int round = 0; round < 4; round++) begin
+      wait_until_idle();
+      @(posedge clk);
+      #0.1;
+      rst_n = 1'b0;
+      #20.0;
+      if (round == 2)
+        load(10, 1, 160, 16);
+      @(posedge clk);
+      #0.1;
+      rst_n = 1'b1;
+      rise = cycle;
+
+      // c1
+      case (round)
+        0: begin
+          pin_beats(8'hFF, 0);
+          pin_drain(1, 0, 1, 0);
+          pin_descriptor(make_descriptor(3, 1, 0, 8));
+        end
+        1: begin
+          pin_beats(8'h0F, 0);
+          pin_descriptor(make_descriptor(6, 1, 1023, 1));
+        end
+        2: pin_drain(11, 0, 1, 0);
+        default: begin
+          pin_beats(8'h81, 0);
+          pin_drain(12, 3, 1, 0);
+          load(13, 2, 180, 40);
+        end
+      endcase
+      @(posedge clk);
+      #0.1;
+
+      // c2
+      case (round)
+        0: begin
+          pin_beats(8'hFF, 0);
+          pin_drain(2, 5, 0, 0);
+          pin_descriptor(make_descriptor(4, 1, 0, 0));
+        end
+        1: begin
+          pin_beats(8'hF0, 0);
+          pin_drain(7, 1, 1, 0);
+          load(9, 2, 100, 16);
+        end
+        default: pin_beats(8'hFF, 0);
+      endcase
+      @(posedge clk);
+      #0.1;
+
+      // c3
+      case (round)
+        0: pin_beats(8'h20, 1);
+        1: pin_drain(8, 2, 1, 1);
+        2: pin_beats(8'h48, 1);
+        default: begin
+          pin_beats(8'h80, 1);
+          pin_drain(14, 0, 0, 1);
+        end
+      endcase
+      if (round != 0) begin
+        wait_ready_edge(ready);
+        if (ready - rise != 4)
+          report_error($sformatf("descriptor after the core reset of round %0d: desc_ready sampled at c%0d, expected c5",
+                                 round, ready - rise + 1));
+      end
+      expect_first(expected[round]);
+      check_idle_registers();
+      for (int i = 0; i < slots[round].size(); i++)
+        check_slot_registers(slots[round][i]);
     end
   endtask
 
