@@ -928,17 +928,301 @@ case fails at cycle 4 on the miter's output compare. The whole target takes
 about 13 minutes, 11 of them in the induction of the survivor, so it runs
 outside CI.
 
+Spare cells
+-----------
+
+Release 1.4 goes into the chip's next base-layer tape-out, and a fix after
+that tape-out should change metal only. The layout therefore carries
+clusters of unused gates and scan flops with their inputs tied, spread over
+the standard-cell area, so that a small fix can be wired from cells already
+in silicon. Using a spare changes only metal: its inputs leave the tie net,
+and its output, open until then, is routed to the new load.
+
+Mix
+~~~
+
+The mix follows from the small fixes that the control logic would need
+after tape-out (register unit, arbiter, completion counters, drain
+sequencer, descriptor table):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - fix
+     - spare cells used
+   * - a term added to a next-state equation (an extra condition on a
+       set or clear, an enable qualified by one more signal)
+     - NAND2 and NAND2 for an AND-OR term, NOR2 for an OR of inverted terms,
+       AOI22 or OAI22 for a two-term sum or product in one level
+   * - a register added to a pipeline or state machine
+     - SDFHx1, the scan flop of the design, with its D from a spare gate
+   * - a select changed
+     - AOI22 with an INVx1 as a 2:1 multiplexer (the library's mux cells
+       are not in the flow's cell set), or OAI22
+   * - polarity, drive or hold
+     - INVx1, INVx2 for a larger load, BUFx2, and the delay cell HB1xp67
+       for a hold fix
+
+Each cluster holds one set, LVT throughout, with its own tie cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - width (um)
+   * - SDFHx1
+     - 2
+     - 1.350
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - 0.324
+   * - AOI22x1, OAI22x1
+     - 1 each
+     - 0.540
+   * - INVx1
+     - 2
+     - 0.162
+   * - INVx2, BUFx2, HB1xp67
+     - 1 each
+     - 0.216, 0.270, 0.216
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - 0.162
+   * - cluster
+     - 15
+     - 6.21 (1.68 um2), 6.64 um with a gap at each end
+
+Two flops a cluster cover a fix that adds a state bit and its registered
+output, or two pipeline bits. Every gate input goes to the cluster's
+tie-low cell. The tie-high output stays open until a fix needs a constant 1
+(an unused AOI22 pair, say), and each cluster has its own ties so that no
+fix reaches across the block for a constant.
+
+Pattern and distance
+~~~~~~~~~~~~~~~~~~~~
+
+A fix through spares adds two wires to its path, from the signal's driver
+to the spare and from the spare to the load, each as long as the distance
+to the cluster, plus the spare cell. The path must still meet setup at SS in
+714 ps. On the release 1.3 layout the control endpoints of the ``clk``
+domain have this setup slack at SS in func (``scripts/spare_budget.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - endpoints
+     - worst (ps)
+     - 10th percentile (ps)
+     - median (ps)
+   * - register unit
+     - 671
+     - 27.5
+     - 80.5
+     - 142.9
+   * - arbiter
+     - 256
+     - 38.1
+     - 46.8
+     - 119.2
+   * - completion counters
+     - 909
+     - 30.4
+     - 68.2
+     - 121.4
+   * - drain sequencer
+     - 2,313
+     - 23.9
+     - 53.0
+     - 108.7
+   * - descriptor table
+     - 887
+     - 32.3
+     - 100.2
+     - 176.4
+
+We give a fix 100 ps, which the median endpoint of every control unit
+affords. One spare gate with its new load takes about 30 to 40 ps of it at
+SS, and an inverter for polarity about 15 ps more, which leaves about 50 ps
+for the two wires. ``scripts/spare_budget.tcl`` times the detour in a
+scratch block: a driver, a wire of length L on M2 and M3, a spare NAND2x1, a
+wire of the same length and a flop's D, against the driver wired to D
+directly, with the flow's wire model (0.169 fF/um) and 5% OCV:
+
+.. list-table::
+   :header-rows: 1
+
+   * - L (um)
+     - 10
+     - 20
+     - 30
+     - 40
+     - 50
+     - 60
+   * - added at SS, NAND2x1 driver (ps)
+     - 38
+     - 61
+     - 84
+     - 108
+     - 133
+     - 159
+   * - added at SS, INVx1 driver (ps)
+     - 41
+     - 64
+     - 88
+     - 114
+     - 140
+     - 168
+   * - added at FF, NAND2x1 driver (ps)
+     - 14
+     - 23
+     - 33
+     - 44
+     - 56
+     - 68
+
+The detour grows by about 2.5 ps a micron, mostly in the drivers' larger
+loads. A spare 45 um away costs a fix about 120 ps at SS, which the median
+endpoint of the register unit, the arbiter, the completion counters and the
+descriptor table affords; the drain sequencer's median endpoint (108.7 ps)
+affords 40 um. We take 45 um as the limit on the distance from any
+standard-cell row position to the nearest spare flop. Most positions are
+far closer, as the pattern below shows.
+
+The regions are found by query from the SRAM row: a south band (49.8 um
+high), a north band (47.8 um), and a strip of 18.9 um at each end of the
+row. Each band holds two lines of clusters at a quarter and three quarters
+of its height, the second offset by half a pitch from the first, at a pitch
+of 52.2 um (the band's width in seven equal steps), so a line has seven or
+eight clusters. Each strip holds one cluster at its middle. Control logic
+gets one more cluster each at the centre of the registers of the register
+unit, the arbiter, the completion counters, the drain sequencer and the
+descriptor table, after global placement. That makes 15 clusters a band, 2
+in the strips and 5 in the control logic, 37 in all. A cluster in the line
+next to the SRAM row keeps 4 um clear of each side of a channel mouth,
+where the SRAM pins' wires and hold buffers are.
+
+The farthest standard-cell row position from a spare flop is then 43.8 um,
+in a channel mouth (measured by the flow check on the placed layout, on a
+1 um grid along every row). Over all row positions on a 2 um grid the median
+distance is 17.3 um, the 90th percentile 27.5 um and the 99th percentile
+35.2 um, where the detour costs about 55, 80 and 100 ps at SS.
+
+Cost
+~~~~
+
+The 37 clusters hold 555 cells and 62 um2 of cell area, 0.09 points of
+utilization. The flow check allows 56% with 3 points of tolerance, and the
+block stood at 58.5% in release 1.3, so the spares fit. The placed-cell
+figure counts them, and the bound of 97,895 placed cells applies without
+them.
+
+The router sees the spares as blockage on M1 and M2 and as 74 more chain
+links and clock sinks. The clock tree stage's database, routed globally
+with and without its spares (``make spare-route-cost``), gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - with spares
+     - without
+   * - gcell edges over capacity
+     - 42
+     - 40
+   * - track use, all layers
+     - 33.27%
+     - 33.25%
+   * - M2 tracks free
+     - 1,281,999
+     - 1,282,661
+   * - wire length (um)
+     - 1,878,010
+     - 1,876,350
+
+Nearly all standard-cell area lies in the bands, so these figures stand for
+them. The bound for the plan is two more overflowed gcell edges and 0.1% of
+wire length, which the detailed router absorbs.
+
+Power is small. At TT a spare flop takes 2.3 uW from its clock (0.49 fF at
+its clock pin and 1.96 uW inside), so the 74 flops take 0.17 mW, plus their
+share of the tree's leaf wires. Leakage of a whole cluster is about 9 nW.
+The logic power bound of 66 mW includes the spares.
+
+Scan and clock tree
+~~~~~~~~~~~~~~~~~~~
+
+The 74 spare flops hang on ungated leaves of the ``clk`` tree, 0.3% more
+sinks, and join the 16 ``clk`` chains by location like any core flop, so
+17 chains stay and each grows by four or five flops. A used spare flop keeps
+its chain and its place in it, and the block has no unclocked register. The
+tree builder takes them as sinks, so they are not marked don't-touch. They
+are locked in place, and the flow check holds them to their recorded places.
+
+Flow
+~~~~
+
+The stage ``spares`` runs after global placement and before the chains are
+stitched. It finds the regions and the control units by query, places each
+cluster in the free row span nearest its site (clear of taps and end caps,
+on the site grid, in the row's orientation), ties the inputs, connects the
+flops' clock to ``clk`` and their scan enable to ``scan_en``, and writes a
+record of every spare's master, place and tied pins. Gates and ties are
+marked don't-touch, so that no repair sizes, buffers or removes them, and
+every spare is locked, so that legalization places the logic around them.
+The flow check compares the placed and the final DEF with the record and
+the plan: count and mix, place and orientation, inputs on their own
+cluster's tie-low net, outputs open (a flop's output may join a chain), and
+the farthest row position from a spare flop. Its bad case must fail on
+each of these.
+
+Two fixes on paper
+~~~~~~~~~~~~~~~~~~
+
+Both fixes below are worked on the release 1.4 layout's spare places and
+on the timing of the release 1.3 layout, which has the same floorplan and
+pins.
+
+*A term added to a next-state equation of the register unit.* Suppose the
+port error bit ``ERR_STATUS.CREDIT`` must also depend on a qualifier that
+the register unit already holds. The flop ``u_regs.err_status[1]`` stands at
+(269.6, 163.1) um. The fix takes the spare ``spare_c36_nand2x1_0`` (13.2 um
+away, in the cluster at the descriptor table's centre) with the existing
+next-state net and the qualifier on its inputs, and ``spare_c27_invx1_1``
+(14.7 um) to restore the polarity, whose output drives the flop's D. The
+NAND2 detour at about 13 um adds about 45 ps at SS and the inverter about
+15 ps, so about 60 ps, against 168 to 173 ps of setup slack at SS on the
+``err_status`` ends; about 108 ps remain. At FF the path grows by about
+20 ps, which only helps hold. The qualifier's wire is a third new wire of
+similar length and adds only a gate input's load to its driver.
+
+*A hold fix at an input port.* The worst FF hold on an input path runs from
+``in_data[699]`` through its port delay cell to
+``g_port[5].u_ingress.i0_data[59]`` at (1.7, 84.0) um: +6.7 ps in func and
++4.8 ps in shift on the release 1.3 layout. The fix puts
+``spare_c30_hb1xp67_0``, in the west strip cluster 20.9 um from the flop,
+between the delay cell and the flop. With about 20 um of wire each way
+it adds 41 ps at FF and the hold slack rises by about 46 ps, while setup
+at SS falls by about 94 ps from 177 ps to 83 ps. A BUFx2 from the same
+cluster adds 36 ps of hold for 78 ps of setup, for a path with less setup
+to spare.
+
 Functional ECO of release 1.3
 -----------------------------
 
-Release 1.3 adds the register ``ERR_FIRST`` (see the *Ulundi-RCU interface*,
-section First error) as an ECO on the release 1.2 layout, as a block owner
-does once the netlist has gone to the chip. ``rtl/``, ``tb/`` and the stage
-scripts of release 1.2 stay as they are, so ``make final`` still rebuilds the
-released layout with the same DEF. The change is a patch of the register
-unit and its read mux (``eco/rtl.patch``) and a patch of the reference model
-and bench (``eco/tb.patch``), which make applies to a copy in
-``build/eco/source``.
+Release 1.3 added the register ``ERR_FIRST`` (see the *Ulundi-RCU
+interface*, section First error) as an ECO on the release 1.2 layout, as a
+block owner does once the netlist has gone to the chip. Release 1.4 takes
+the change back into ``rtl/`` and ``tb/`` and implements the block again from
+synthesis, so the ECO's configuration, patches and make targets are gone.
+Its stage scripts (``scripts/eco_cones.py``, ``flow/patch_netlist.tcl``,
+``flow/patch_timing.tcl``) stay as the project's functional-ECO flow. They
+were last run in release 1.3, on the patched copy of release 1.2's sources,
+and a later ECO gives them its own make targets again. With the spares of
+release 1.4 such a change can also be made in metal alone (section Spare
+cells).
 
 Method
 ~~~~~~
@@ -980,8 +1264,9 @@ bring their cones in ourselves:
 Bounds
 ~~~~~~
 
-The [frozen] table of ``signoff/rcu_eco.toml`` keeps ports, pins, pin order,
-outline, placement and clock tree against the release 1.2 DEF, with the 18
+The [frozen] table of the release 1.3 ECO configuration kept ports, pins,
+pin order, outline, placement and clock tree against the release 1.2 DEF,
+with the 18
 removed gates and the 7 new flops (new sinks of the tree) under ``except``.
 The bounds of its goals follow from the patch and from its trial route
 (record r20):
@@ -1013,20 +1298,22 @@ The bounds of its goals follow from the patch and from its trial route
 
 The router also reroutes neighbours of the changed nets, among them five
 leaf nets of the clock tree. We did not hold the other nets' wiring, and
-bound their number instead. ``make eco-arrivals`` compares the clock
-arrival at every register before and after: at SS the median moves by
+bound their number instead. The release 1.3 target ``eco-arrivals``
+compared the clock arrival at every register before and after: at SS the median moves by
 0.1 ps and the largest by 7.1 ps (``g_port[2].u_ingress.data_pointer[2]``),
 at FF by 5.0 ps, from the rerouted leaves and the coupling of the new wires.
 
 CI time
 ~~~~~~~
 
-CI adds the ECO configuration's lock, design, bench, mutants and coverage
-(5.4 minutes), the proof of ``ERR_FIRST`` (under a minute), the release's
-finish stage that the ECO starts from (about 1.3 minutes), the ECO stages
-through detailed routing (4.1 minutes, 3.2 of them in ``patch_timing``), the
-flow check and the equivalence (under a minute together). Release 1.2's CI
-took 18.5 minutes, so CI now takes about 30 minutes.
+Release 1.4's CI runs the sign-off command's lock, design, bench, mutants
+and coverage, the ``ERR_FIRST`` proof, the checks' bad cases, the flow
+through detailed routing and the finish stage, the flow check, the early
+sign-off, the floorplan check of the placed and of the final DEF, the scan
+shift, the four-state runs of the routed netlist and the equivalence.
+Release 1.2's CI, without the ECO, took 18.5 minutes, and the finish stage
+and the second floorplan check add about two, so CI takes about 21
+minutes.
 
 Risks
 -----
