@@ -50,7 +50,7 @@ signoff:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one run shows every miss.
-CI_STEPS := test err-first-proof check-cases views-check-bad route flow-check early check-floorplan scan-check \
+CI_STEPS := test err-first-proof check-cases views-check-bad route flow-check early check-floorplan check-floorplan-final scan-check \
     netlist-four-state netlist-four-state-case equiv
 
 .PHONY: ci

@@ -128,29 +128,11 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
 }
 
 # PINS
-# Each ingress port keeps its bits together, descriptor first, so that the
-# first placement starts from a sensible order.
-set west_ports [edge_ports {desc_valid desc_ready desc_data*}]
-for {set port 0} {$port < 8} {incr port} {
-    lappend west_ports "in_valid\[$port\]" "in_credit\[$port\]"
-    for {set bit [expr {16 * $port}]} {$bit < 16 * ($port + 1)} {incr bit} {
-        lappend west_ports "in_tag\[$bit\]"
-    }
-    for {set bit [expr {128 * $port}]} {$bit < 128 * ($port + 1)} {incr bit} {
-        lappend west_ports "in_data\[$bit\]"
-    }
-}
-set east_ports [edge_ports {drain_req_* release_* drain_row_valid drain_row_error drain_row_data*}]
-set north_ports [edge_ports {apb_* pclk presetn clk rst_n test_mode scan_en scan_in* scan_out*}]
-spread_pins $west_ports west $pin_layer_side
-spread_pins $east_ports east $pin_layer_side
-spread_pins $north_ports north $pin_layer_north
+# The pins stay where release 1.3 put them, since the chip's top level is
+# wired to them, so they come from a table of that release's abstract.
+place_pins_from_table $::env(FLOW_SCRIPTS)/$pin_table
 
 # CHECKS
-set placed [llength [concat $west_ports $east_ports $north_ports]]
-if {$placed != [llength [$block getBTerms]]} {
-    error "$placed of [llength [$block getBTerms]] ports have an edge"
-}
 set core [$block getCoreArea]
 foreach inst $macros {
     set box [$inst getBBox]

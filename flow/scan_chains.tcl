@@ -166,14 +166,15 @@ proc walk_clock_net {net} {
     }
 }
 
-# Buffers and inverters left without loads after the chains moved.
+# Buffers and inverters left without loads after the chains moved. Spare
+# cells have no loads by design and are kept.
 proc remove_dead_buffers {} {
     set removed 0
     set again 1
     while {$again} {
         set again 0
         foreach inst [[ord::get_db_block] getInsts] {
-            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
             set output [$inst findITerm Y]
             if {$output eq "NULL"} continue
             set net [$output getNet]

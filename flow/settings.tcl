@@ -67,11 +67,39 @@ set mouth_depth 6.0
 set edge_strip 14.0
 set pin_layer_side M4
 set pin_layer_north M5
-set pin_corner_clear 2.0
+set pin_table pin_table.txt
 
 # PLACEMENT
 set place_density 0.62
 set place_pad 1
+
+# SPARE CELLS
+# Spare clusters for metal-only fixes, placed after global placement and
+# before the chains are stitched. The mix, pitch and count are derived in the
+# plan, section Spare cells. Gates and ties are kept from every later repair.
+# Flops stay free for the tree builder, locked in place.
+set spare_prefix spare_
+set spare_mix {
+    SDFHx1_ASAP7_75t_L 2
+    NAND2x1_ASAP7_75t_L 2
+    NOR2x1_ASAP7_75t_L 2
+    AOI22x1_ASAP7_75t_L 1
+    OAI22x1_ASAP7_75t_L 1
+    INVx1_ASAP7_75t_L 2
+    INVx2_ASAP7_75t_L 1
+    BUFx2_ASAP7_75t_L 1
+    HB1xp67_ASAP7_75t_L 1
+}
+set spare_tie_cells {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L}
+set spare_pitch 60
+set spare_lines 2
+set spare_control_units {u_regs u_arbiter u_complete u_drain u_desc_table}
+set spare_clusters 37
+set spare_max_distance 45
+set spare_gap 0.216
+# Clusters near the SRAM row keep this far from the sides of a channel mouth.
+set spare_mouth_clear 4.0
+set spare_mouth_depth 20.0
 
 # PORT BUFFERS
 # The buffers of the ports with a budget on clk or pclk become delay cells.

@@ -55,11 +55,12 @@ $$($(1)_STAMP): | $$($(3)_STAMP)
 	touch $$@
 endef
 
-$(eval $(call layout_stage,floorplan,floorplan,synth,flow/pins.tcl,$(TECH_HASH) $(SETTINGS_BASE) $(call settings_hash,FLOORPLAN) $(call settings_hash,ROUTING)))
+$(eval $(call layout_stage,floorplan,floorplan,synth,flow/pins.tcl flow/pin_table.txt,$(TECH_HASH) $(SETTINGS_BASE) $(call settings_hash,FLOORPLAN) $(call settings_hash,ROUTING)))
 $(eval $(call layout_stage,grid,pdn,floorplan,scripts/feed_lattice.tcl scripts/power_sources.tcl,))
 $(eval $(call layout_stage,scan_swap,scan_swap,grid,,))
-$(eval $(call layout_stage,place,place,scan_swap,flow/pins.tcl,$(call settings_hash,PLACEMENT)))
-$(eval $(call layout_stage,scan_stitch,scan_stitch,place,flow/scan_chains.tcl,))
+$(eval $(call layout_stage,place,place,scan_swap,,$(call settings_hash,PLACEMENT)))
+$(eval $(call layout_stage,spares,spares,place,,$(call settings_hash,SPARE CELLS)))
+$(eval $(call layout_stage,scan_stitch,scan_stitch,spares,flow/scan_chains.tcl,))
 $(eval $(call layout_stage,detail_place,detail_place,scan_stitch,,$(call settings_hash,PORT BUFFERS)))
 $(eval $(call layout_stage,cts,cts,detail_place,flow/clock_tree.tcl flow/scan_chains.tcl,$(call settings_hash,CLOCK TREE)))
 $(eval $(call layout_stage,route_global,route_global,cts,,$(call settings_hash,ROUTING)))
@@ -69,9 +70,10 @@ $(eval $(call layout_stage,closing,closing,eco,flow/extract_spef.tcl,$(call sett
 $(eval $(call layout_stage,final,finish,closing,flow/stream_gds.py,))
 
 # TARGETS
-.PHONY: synth floorplan place cts route final views picture flow-check
+.PHONY: synth floorplan spares place cts route final views picture flow-check
 synth: $(synth_STAMP)
 floorplan: $(grid_STAMP)
+spares: $(spares_STAMP)
 place: $(detail_place_STAMP)
 cts: $(cts_STAMP)
 route: $(closing_STAMP)
@@ -96,6 +98,16 @@ $(FLOW_RUN)/final/$(FLOW_TOP).png: $(final_STAMP)
 	    FLOW_PICTURE_SUPPLY=false FLOW_PICTURE_WIRES=false FLOW_PICTURE_WIDTH=800 \
 	    $(PICTURE_RUN) > $(FLOW_RUN)/final/picture.log 2>&1 \
 	    || { tail -20 $(FLOW_RUN)/final/picture.log; exit 1; }
+
+# The same picture with the spare cells marked, for the integration notes.
+$(FLOW_RUN)/final/$(FLOW_TOP)_spares.png: $(final_STAMP)
+	$(FLOW_ENV) FLOW_DEF=$(abspath $(FLOW_RUN)/final/$(FLOW_TOP).def) FLOW_PICTURE=$(abspath $@) \
+	    FLOW_PICTURE_SUPPLY=false FLOW_PICTURE_WIRES=false FLOW_PICTURE_WIDTH=800 FLOW_PICTURE_CELLS="spare_*" \
+	    $(PICTURE_RUN) > $(FLOW_RUN)/final/picture_spares.log 2>&1 \
+	    || { tail -20 $(FLOW_RUN)/final/picture_spares.log; exit 1; }
+
+.PHONY: spare-picture
+spare-picture: $(FLOW_RUN)/final/$(FLOW_TOP)_spares.png
 
 # HAND-OFF VIEWS
 # A session for each corner's timing model and parasitics, and one for each
@@ -132,3 +144,15 @@ flow-check: $(closing_STAMP)
 	    timeout $(STAGE_TIMEOUT) $(LAYOUT_RUN) flow/check.tcl > $(FLOW_RUN)/check/check.log 2>&1; \
 	status=$$?; cat $(FLOW_RUN)/check/check.rpt 2>/dev/null || tail -20 $(FLOW_RUN)/check/check.log; \
 	test $$status -eq 0 && grep -qx "FLOW CHECK PASS" $(FLOW_RUN)/check/check.rpt
+
+# SPARE ROUTING COST
+# The clock tree stage's database routed globally with and without the
+# spares, for the plan's routing bound.
+.PHONY: spare-route-cost
+spare-route-cost: $(cts_STAMP)
+	rm -rf $(FLOW_RUN)/spare_route_cost
+	mkdir -p $(FLOW_RUN)/spare_route_cost
+	$(FLOW_ENV) FLOW_IN=$(abspath $(cts_DB)) FLOW_REPORTS=$(abspath $(FLOW_RUN)/spare_route_cost) \
+	    timeout $(STAGE_TIMEOUT) $(LAYOUT_RUN) scripts/spare_route_cost.tcl > $(FLOW_RUN)/spare_route_cost/route_cost.log 2>&1 \
+	    || { tail -20 $(FLOW_RUN)/spare_route_cost/route_cost.log; exit 1; }
+	grep -E "^ROUTE COST|spare cells removed|Overflow:|Total wirelength|^M[1-7] " $(FLOW_RUN)/spare_route_cost/route_cost.log

@@ -49,18 +49,23 @@ views-check: $(views_STAMP)
 	        || { tail -20 $(VIEWS_CHECK_DIR)/timing_$${mode}_$$corner.log; exit 1; }; \
 	done
 	$(VIEWS_PYTHON) scripts/views_check.py all --views $(FLOW_RUN)/views --final $(FLOW_RUN)/final \
-	    --logs $(VIEWS_CHECK_DIR) --sources $(VIEW_SOURCES) --kit-lyt $(KIT_LYT) > $(VIEWS_CHECK_DIR)/views_check.txt; \
+	    --logs $(VIEWS_CHECK_DIR) --sources $(VIEW_SOURCES) --kit-lyt $(KIT_LYT) --pins $(PIN_TABLE) > $(VIEWS_CHECK_DIR)/views_check.txt; \
 	    status=$$?; cat $(VIEWS_CHECK_DIR)/views_check.txt; test $$status -eq 0
 
 # The committed constraints source a helper of the sign-off installation by
-# its path. Written out unchanged, they must fail the check.
+# its path. Written out unchanged, they must fail the check. An abstract with
+# one pin moved, one added and one left out must fail the pin comparison.
 views-check-bad:
 	@mkdir -p $(BUILD)
 	@rc=0; $(VIEWS_PYTHON) scripts/views_check.py sdc tests/cases/views_source.sdc > $(BUILD)/views_check_bad.txt 2>&1 || rc=$$?; \
 	  grep FAIL $(BUILD)/views_check_bad.txt; \
 	  [ $$rc -eq 1 ] || { echo "views check passed its bad case (exit $$rc)"; exit 1; }; \
 	  [ $$(grep -c FAIL $(BUILD)/views_check_bad.txt) -eq 2 ] || { echo "views check missed the source line or the path"; exit 1; }
-	@echo "views check failed on its bad case"
+	@rc=0; $(VIEWS_PYTHON) scripts/views_check.py pins tests/cases/views_pins_bad.lef tests/cases/views_pins_bad.table \
+	  > $(BUILD)/views_pins_bad.txt 2>&1 || rc=$$?; \
+	  grep FAIL $(BUILD)/views_pins_bad.txt; \
+	  [ $$rc -eq 1 ] && [ $$(grep -c FAIL $(BUILD)/views_pins_bad.txt) -eq 3 ] || { echo "views check missed a pin of its bad case (exit $$rc)"; exit 1; }
+	@echo "views check failed on its bad cases"
 
 # HAND-OFF
 handoff: final views grid-report ir-report views-check views-check-bad

@@ -1,8 +1,8 @@
 #!/usr/bin/env tclsh
 source [file join [file dirname [info script]] def_read.tcl]
 
-set usage "usage: floorplan_check.tcl -def LAYOUT.def -settings SETTINGS.tcl -chains CHAINS.txt -lef FILE ..."
-set options [dict create -def "" -settings "" -chains "" -lef {}]
+set usage "usage: floorplan_check.tcl -def LAYOUT.def -settings SETTINGS.tcl -chains CHAINS.txt -pins TABLE -spares RECORD -lef FILE ..."
+set options [dict create -def "" -settings "" -chains "" -pins "" -spares "" -lef {}]
 for {set index 0} {$index < [llength $argv]} {incr index} {
   set key [lindex $argv $index]
   set value [lindex $argv [incr index]]
@@ -16,7 +16,7 @@ for {set index 0} {$index < [llength $argv]} {incr index} {
     dict set options $key $value
   }
 }
-foreach key {-def -settings -chains -lef} {
+foreach key {-def -settings -chains -pins -spares -lef} {
   if {[dict get $options $key] eq ""} {
     puts stderr $usage
     exit 2
@@ -56,7 +56,8 @@ proc read_settings {path} {
   }
   $child eval [list source $path]
   set values {}
-  foreach name {utilization channel_width macro_halo mouth_depth pin_layer_side pin_layer_north route_min_layer route_max_layer} {
+  foreach name {utilization channel_width macro_halo mouth_depth pin_layer_side pin_layer_north route_min_layer route_max_layer
+                spare_prefix spare_mix spare_tie_cells spare_clusters spare_max_distance} {
     if {![$child eval [list info exists $name]]} { error "settings have no $name" }
     dict set values $name [$child eval [list set $name]]
   }
@@ -110,6 +111,8 @@ if {[catch {
   lassign [def_die $text] die_x1 die_y1 die_x2 die_y2
   set components [def_components $text]
   set chain_text [def_read_file [dict get $options -chains]]
+  set pin_text [def_read_file [dict get $options -pins]]
+  set spare_text [def_read_file [dict get $options -spares]]
 } message]} {
   puts stderr "floorplan check: $message"
   exit 2
@@ -313,6 +316,54 @@ foreach statement [def_statements [def_section $text PINS]] {
 }
 puts "pins checked: $pin_count"
 
+# PIN TABLE
+# Every signal pin must have the layer and rectangle that the table gives it.
+set table {}
+foreach line [split $pin_text "\n"] {
+  if {[regexp {^\s*(#|$)} $line]} continue
+  if {[llength $line] != 6} { puts stderr "floorplan check: unreadable pin table line '$line'"; exit 2 }
+  lassign $line name layer x1 y1 x2 y2
+  dict set table $name [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $units)} }]]
+}
+set pin_misses 0
+set matched 0
+foreach statement [def_statements [def_section $text PINS]] {
+  if {[regexp {\+\s+USE\s+(POWER|GROUND)} $statement]} continue
+  regexp {^-\s+(\S+)} $statement -> pin
+  set pin [plain $pin]
+  if {![dict exists $table $pin]} {
+    incr pin_misses
+    if {$pin_misses <= 10} { miss "pin $pin is not in the pin table" }
+    continue
+  }
+  set wanted [dict get $table $pin]
+  dict unset table $pin
+  if {![regexp {\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $statement -> layer lx1 ly1 lx2 ly2]
+      || ![regexp {\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $statement -> px py orient]} {
+    incr pin_misses
+    if {$pin_misses <= 10} { miss "pin $pin has no placed shape to compare with the pin table" }
+    continue
+  }
+  if {$orient ne "N"} {
+    incr pin_misses
+    if {$pin_misses <= 10} { miss "pin $pin is placed $orient, the pin table holds N shapes" }
+    continue
+  }
+  set found [list $layer [expr {$px + $lx1}] [expr {$py + $ly1}] [expr {$px + $lx2}] [expr {$py + $ly2}]]
+  if {$found ne $wanted} {
+    incr pin_misses
+    if {$pin_misses <= 10} { miss "pin $pin is $found, the pin table gives $wanted" }
+    continue
+  }
+  incr matched
+}
+dict for {pin wanted} $table {
+  incr pin_misses
+  if {$pin_misses <= 10} { miss "pin table entry $pin has no pin in the layout" }
+}
+if {$pin_misses > 10} { miss "[expr {$pin_misses - 10}] more pins differ from the pin table" }
+puts "pins equal to the pin table: $matched"
+
 # ROUTING LAYERS
 set top_index [lsearch $layer_order $top_layer]
 foreach key {route_min_layer route_max_layer} {
@@ -333,7 +384,9 @@ set connections {}
 set drivers {}
 foreach statement [def_statements [def_section $text NETS]] {
   if {![regexp {^-\s+(\S+)} $statement -> net]} { puts stderr "floorplan check: unreadable net"; exit 2 }
-  foreach {all inst pin} [regexp -all -inline {\(\s*(\S+)\s+(\S+)\s*\)} $statement] {
+  # Connections come before the first option, routes after it.
+  set head [lindex [split [regsub {\s\+\s} $statement "\x01"] "\x01"] 0]
+  foreach {all inst pin} [regexp -all -inline {\(\s*(\S+)\s+(\S+)\s*\)} $head] {
     set inst [plain $inst]
     dict set connections $inst,$pin $net
     if {$inst eq "PIN"} {
@@ -411,6 +464,155 @@ dict for {flop count} $flops {
 }
 if {$unchained > 10} { miss "[expr {$unchained - 10}] more scan flops not in exactly one chain" }
 puts "scan flops [dict size $flops] in $chain_count chains"
+
+# SPARE CELLS
+# The spares must stand as the spare stage placed and recorded them, with the
+# plan's count and mix, their inputs on their own cluster's tie cell and their
+# outputs open. Flops may change their clock, scan-in and scan-enable nets,
+# and their output joins a chain.
+set prefix [dict get $settings spare_prefix]
+set tie_high [lindex [dict get $settings spare_tie_cells] 0]
+set tie_low [lindex [dict get $settings spare_tie_cells] 1]
+set mix {}
+foreach {master count} [dict get $settings spare_mix] { dict set mix $master $count }
+dict set mix $tie_high 1
+dict set mix $tie_low 1
+set orient_names {R0 N MX FS MY FN R180 S R90 W R270 E MXR90 FW MYR90 FE}
+set placed_at {}
+foreach component $components {
+  lassign $component name master status x y orient
+  dict set placed_at [plain $name] [list $master $x $y $orient]
+}
+set recorded {}
+set clusters {}
+set cluster ""
+foreach line [split $spare_text "\n"] {
+  if {[regexp {^\s*(#|$)} $line]} continue
+  if {[regexp {^cluster\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> cluster region cx cy]} {
+    dict set clusters $cluster {}
+    continue
+  }
+  if {$cluster eq "" || ![regexp {^\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*(\S*)$} $line -> name master x y orient tied]} {
+    puts stderr "floorplan check: unreadable spare record line '$line'"
+    exit 2
+  }
+  dict set recorded $name [list $cluster $master [expr {round($x * $units)}] [expr {round($y * $units)}] \
+      [dict get $orient_names $orient] [split $tied ,]]
+  dict set clusters $cluster [concat [dict get $clusters $cluster] [list $name]]
+}
+if {[dict size $clusters] != [dict get $settings spare_clusters]} {
+  miss "[dict size $clusters] spare clusters recorded, the plan has [dict get $settings spare_clusters]"
+}
+set spare_misses 0
+proc spare_miss {message} {
+  incr ::spare_misses
+  if {$::spare_misses <= 10} { miss $message }
+}
+dict for {cluster names} $clusters {
+  set counts {}
+  set low_net ""
+  foreach name $names {
+    set master [lindex [dict get $recorded $name] 1]
+    dict incr counts $master
+    if {$master eq $tie_low} {
+      foreach {key net} [dict filter $connections key "$name,*"] { set low_net $net }
+    }
+  }
+  if {$counts ne [dict filter $mix script {master count} { expr {[dict exists $counts $master]} }] || [dict size $counts] != [dict size $mix]} {
+    dict for {master count} $mix {
+      set found [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
+      if {$found != $count} { spare_miss "cluster $cluster holds $found $master, the plan $count" }
+    }
+  }
+  if {$low_net eq ""} { spare_miss "cluster $cluster has no tie-low net" }
+  foreach name $names {
+    lassign [dict get $recorded $name] cluster master x y orient tied
+    if {![dict exists $placed_at $name]} {
+      spare_miss "spare $name is missing"
+      continue
+    }
+    lassign [dict get $placed_at $name] found_master found_x found_y found_orient
+    if {$found_master ne $master} { spare_miss "spare $name is $found_master, recorded $master" }
+    if {$found_x != $x || $found_y != $y || $found_orient ne $orient} {
+      spare_miss "spare $name is at ($found_x $found_y) $found_orient, recorded at ($x $y) $orient"
+    }
+    set flop [expr {[lsearch -exact [dict keys [lindex [dict get $masters $master] 3]] CLK] >= 0}]
+    dict for {pin direction} [lindex [dict get $masters $master] 3] {
+      if {$direction eq "OUTPUT"} {
+        set net [expr {[dict exists $connections $name,$pin] ? [dict get $connections $name,$pin] : ""}]
+        if {$master eq $tie_low} {
+          if {$net eq ""} { spare_miss "tie cell $name drives no net" }
+        } elseif {$net ne "" && !$flop} {
+          spare_miss "spare $name drives $net, its output should be open"
+        }
+        continue
+      }
+      if {$flop && $pin in {CLK SI SE}} continue
+      set net [expr {[dict exists $connections $name,$pin] ? [dict get $connections $name,$pin] : ""}]
+      if {$pin in $tied} {
+        if {$net eq "" || $net ne $low_net} { spare_miss "spare $name pin $pin is on '$net', not its cluster's tie-low net" }
+      } elseif {$net ne ""} {
+        spare_miss "spare $name pin $pin is on $net, recorded open"
+      }
+    }
+  }
+}
+foreach component $components {
+  set name [plain [lindex $component 0]]
+  if {[string match "$prefix*" $name] && ![dict exists $recorded $name]} { spare_miss "spare $name is not in the record" }
+}
+if {$spare_misses > 10} { miss "[expr {$spare_misses - 10}] more spare misses" }
+puts "spare cells [dict size $recorded] in [dict size $clusters] clusters"
+
+# The distance from every row position to the nearest spare flop, on a 1 um
+# grid along each row, by a forward and a backward sweep of the row.
+set spare_flops {}
+dict for {name entry} $recorded {
+  lassign $entry cluster master x y
+  if {[lsearch -exact [dict keys [lindex [dict get $masters $master] 3]] CLK] < 0} continue
+  lassign [dict get $masters $master] width height
+  lappend spare_flops [list [expr {[um $x] + $width / 2}] [expr {[um $y] + $height / 2}]]
+}
+set farthest 0.0
+set farthest_at {}
+if {[llength $spare_flops]} {
+  foreach {all x y columns lines step_x step_y} $rows {
+    set x1 [um $x]
+    set count [expr {int(ceil($columns * [um $step_x])) + 1}]
+    set centre [expr {[um $y] + $row_height / 2}]
+    set near [lrepeat $count 1e9]
+    foreach flop $spare_flops {
+      lassign $flop fx fy
+      set index [expr {min($count - 1, max(0, int(round($fx - $x1))))}]
+      set along [expr {abs($fx - ($x1 + $index))}]
+      set value [expr {abs($fy - $centre) + $along}]
+      if {$value < [lindex $near $index]} { lset near $index $value }
+    }
+    for {set index 1} {$index < $count} {incr index} {
+      set value [expr {[lindex $near [expr {$index - 1}]] + 1.0}]
+      if {$value < [lindex $near $index]} { lset near $index $value }
+    }
+    for {set index [expr {$count - 2}]} {$index >= 0} {incr index -1} {
+      set value [expr {[lindex $near [expr {$index + 1}]] + 1.0}]
+      if {$value < [lindex $near $index]} { lset near $index $value }
+    }
+    set index 0
+    foreach value $near {
+      if {$value > $farthest} {
+        set farthest $value
+        set farthest_at [list [expr {$x1 + $index}] $centre]
+      }
+      incr index
+    }
+  }
+}
+puts [format "farthest row position from a spare flop %.1f um at (%.1f, %.1f), limit %.1f um" \
+    $farthest {*}[expr {[llength $farthest_at] ? $farthest_at : {0 0}}] [dict get $settings spare_max_distance]]
+if {[llength $spare_flops] == 0} {
+  miss "no spare flops"
+} elseif {$farthest > [dict get $settings spare_max_distance]} {
+  miss [format "a row position lies %.1f um from the nearest spare flop, over %.1f um" $farthest [dict get $settings spare_max_distance]]
+}
 
 if {$misses} {
   puts "floorplan check: FAIL ($misses misses)"

@@ -3,6 +3,8 @@ import re
 import sys
 from pathlib import Path
 
+from pin_table import pins as lef_pins
+
 ABOVE_M7 = ("M8", "M9", "V7", "V8", "V9", "Pad")
 TIMING_SESSIONS = [("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF")]
 MODEL_CORNERS = ["SS", "TT", "FF"]
@@ -162,23 +164,59 @@ def check_timing(judge, log, mode, corner):
     return (float(found.group(1)), float(found.group(2))) if found else None
 
 
+# PINS
+# The abstract's signal pins must sit where the pin table puts them, since
+# the chip's top level is wired to those shapes.
+def read_pin_table(path):
+    table = {}
+    for line in Path(path).read_text().splitlines():
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        name, layer, *rect = line.split()
+        table[name] = (layer, *(round(float(value) * 1000) for value in rect))
+    return table
+
+
+def check_pins(judge, lef, pin_table):
+    table = read_pin_table(pin_table)
+    try:
+        found = {name: (layer, *(round(float(value) * 1000) for value in rect))
+                 for name, layer, *rect in lef_pins(Path(lef).read_text())}
+    except (OSError, ValueError) as error:
+        judge.item(False, f"{Path(lef).name} pins readable ({error})")
+        return
+    moved = sorted(name for name in found if name in table and found[name] != table[name])
+    extra = sorted(set(found) - set(table))
+    missing = sorted(set(table) - set(found))
+    judge.item(not moved, f"{len(found)} abstract pins on the pin table's layer and rectangle"
+               + (f" ({len(moved)} differ, first {moved[0]}: {found[moved[0]]} against {table[moved[0]]})" if moved else ""))
+    judge.item(not extra, "no abstract pin outside the pin table" + (f" ({len(extra)}, first {extra[0]})" if extra else ""))
+    judge.item(not missing, "every pin of the table in the abstract" + (f" ({len(missing)} missing, first {missing[0]})" if missing else ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
     sdc = commands.add_parser("sdc")
     sdc.add_argument("files", nargs="+", type=Path)
+    pin_check = commands.add_parser("pins")
+    pin_check.add_argument("lef", type=Path)
+    pin_check.add_argument("table", type=Path)
     every = commands.add_parser("all")
     every.add_argument("--views", type=Path, required=True)
     every.add_argument("--final", type=Path, required=True)
     every.add_argument("--logs", type=Path, required=True)
     every.add_argument("--sources", required=True)
     every.add_argument("--kit-lyt", required=True)
+    every.add_argument("--pins", required=True)
     args = parser.parse_args()
 
     judge = Judge()
     if args.command == "sdc":
         for path in args.files:
             check_sdc(judge, path)
+    elif args.command == "pins":
+        check_pins(judge, args.lef, args.table)
     else:
         # VIEWS PRESENT
         views = ["rcu.lef", "rcu.v", "rcu_func.sdc", "rcu_shift.sdc"]
@@ -190,6 +228,7 @@ def main():
 
         for mode in ("func", "shift"):
             check_sdc(judge, args.views / f"rcu_{mode}.sdc")
+        check_pins(judge, args.views / "rcu.lef", args.pins)
 
         die = die_area(args.final / "rcu.def")
         check_gds(judge, args.final / "rcu.gds", die, args.kit_lyt)
