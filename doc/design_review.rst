@@ -7,7 +7,9 @@ plan, together with the fix that went into the plan and the
 *Ulundi-RCU interface*, and the bench run, assertion, model or flow run that
 covers it. Rows 12 to 15 come from a later reading of the same plan and were
 fixed in the same way. Rows 16 and 17 come from the closure of the
-routed block and changed the interface and the plan.
+routed block and changed the interface and the plan. Rows 27 to 36 review
+the first-error register of release 1.3 and rows 37 to 51 the spare cells
+of release 1.4.
 
 Bench runs are named by their plusarg (``+test=NAME``). The message model and
 the pipeline model are the two Murphi models run by ``make model``, described
@@ -439,3 +441,149 @@ The same reading found no fault in the following:
 * the flop estimate (see the *Ulundi-RCU plan*, section Flops and cells)
 * a static drop of 9 to 16 mV against 21 mV with the logic spread evenly, an
   estimate until the drop analysis of the routed block
+
+Spare cells of release 1.4
+--------------------------
+
+The plan's section Spare cells was read against the requirements and the
+rest of the plan alone before the flow placed the spares for release, with
+fixes of each kind, two fixes side by side, timing at SS and FF, the
+channel mouths, power, scan and the clock tree worked through. Rows 37 to 51
+are its findings. The first pattern had 37 clusters with a 45 um limit; the
+denser pattern of the fixes below is the one released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 37
+     - A fix of a gate and an inverter on the drain sequencer's median end
+       (108.7 ps at SS) with the +9.6 ps target leaves 84 ps for the detour,
+       which the NAND2 detour reaches at 30 um; the plan allowed 45 um
+       (about 120 ps), more than the median slack of three control units.
+     - high
+     - The limit is derived from that fix and is 30 um. Three staggered
+       lines a band at a step of 30.5 um, three clusters a strip: 86
+       clusters, the farthest row position 27.1 um from a spare
+       flop on the placed layout.
+     - ``make check-floorplan`` and ``make check-floorplan-final`` (limit
+       30 um), record r25
+   * - 38
+     - A second fix of the same kind near the first finds the nearest
+       cluster used and travels at least 41 um to the next, over the
+       budget.
+     - medium
+     - With the denser pattern the next cluster of a line is 30.5 um away
+       and the lines 14 to 21 um apart, and three clusters lie
+       within 30 um of the median row position.
+     - plan, section Spare cells (Pattern), record r25
+   * - 39
+     - The I3 loop and the ingress control were not in the slack table, and
+       no detour (38 ps at the least) fits the loop's 11 ps.
+     - medium
+     - The ingress units are in the table, and the plan states that the I3
+       loop and every end with less slack than the shortest detour take no
+       fix through spares.
+     - plan, section Spare cells (Distance)
+   * - 40
+     - The functional-ECO section said a change such as release 1.3's could
+       be made in metal alone; it took 285 gates, 7 flops and 121 buffers,
+       far more than the spares within reach of one place.
+     - medium
+     - Claim removed; the plan states the size of change the spares carry
+       near one place and that larger ones need a base-layer change.
+     - plan, sections Spare cells (Mix) and Functional ECO of release 1.3
+   * - 41
+     - Every spare flop was on ``clk``, so a new register in the APB bridge
+       would need a crossing; a synchronizer stage or a flop with an
+       asynchronous reset has no spare at all.
+     - medium
+     - One cluster at the APB bridge has its flops on ``pclk``, in chain 16.
+       Synchronizer and reset-flop fixes are stated as base-layer changes.
+     - ``make scan-check`` (chain 16 with the two ``pclk`` spares), plan
+   * - 42
+     - SRAM input hold at a channel mouth rests on the early SRAM clock with
+       about 2 ps of margin at FF; a shortfall hits a whole input bus, far
+       more than the delay cells within reach.
+     - medium
+     - The plan names the metal-only remedy: the bank's SRAM clock buffer
+       takes its input from an earlier or later net of the tree.
+     - plan, section Spare cells (Flow); sign-off ``slack`` (hold at FF)
+   * - 43
+     - The spare flops are not don't-touch, so a power recovery or setup
+       repair could resize them or swap their flavour, and the budget
+       assumes LVT SDFHx1.
+     - medium
+     - The tree builder needs them free. The flow check holds every spare's
+       master and place on the final DEF, so such a change fails it; none
+       happened in release 1.4.
+     - ``make check-floorplan-final``
+   * - 44
+     - The rule "inputs on the tie-low net" fails for a stitched flop's SI,
+       and a hold buffer on a chain link breaks "output open".
+     - low
+     - The check and the plan exempt a flop's CLK, SE and SI and let its
+       output drive its chain link, hold buffers included.
+     - ``make check-floorplan-final``, ``make check-cases``
+   * - 45
+     - A fix's reroute can move clock leaves; release 1.3's moved arrivals
+       by up to 5.0 ps at FF, more than the +4.8 ps of hold of the worst
+       input path in shift.
+     - low
+     - A metal-only fix routes only the nets whose pins change and keeps
+       every other net's wiring, the clock nets' above all.
+     - plan, section Spare cells (Flow)
+   * - 46
+     - A fix that adds a register next to a gated branch may need a delay
+       cell per bit at FF, and a cluster has two.
+     - low
+     - The plan says such a fix budgets its hold cells from the clusters
+       around it.
+     - plan, section Spare cells (Scan and clock tree)
+   * - 47
+     - The worked fix took its inverter from another cluster 27.9 um off,
+       and the hold fix claimed more hold gain than its added delay.
+     - low
+     - Both fixes worked again on the release 1.4 layout, with every spare
+       from one cluster and the gains as the timer gives them.
+     - plan, section Spare cells (Two fixes on paper), ``make spare-budget``
+   * - 48
+     - The tie-high example (an unused AOI22 pair) needs a 0, not a 1.
+     - low
+     - Example corrected to an unused OAI22 pair or a NAND2 used as an
+       inverter.
+     - none needed
+   * - 49
+     - The cluster's widths add to 6.426 um, not 6.21.
+     - low
+     - Figures corrected (1.735 um2 a cluster).
+     - none needed
+   * - 50
+     - Each tie-low cell drives 23 inputs; a fanout limit below that would
+       fail sign-off on every tie net, which repair may not touch.
+     - low
+     - Neither the Liberty nor the constraints limit fanout; sign-off's
+       electrical check notes the same.
+     - sign-off ``electrical``
+   * - 51
+     - "Every row" took in the channel interiors, 65 to 74 um from any
+       spare, and the metric was not named.
+     - low
+     - The distance is Manhattan. The floorplan removes the channel rows
+       but the mouths', and those count.
+     - ``make check-floorplan``
+
+The same reading found no fault in the counts of cells, clusters and
+flops, the flop clock power against the 66 mW bound, the utilization
+against the flow check's tolerance, the wire length and overflow from the
+spares, the scan chain lengths and a used flop's place in its chain, a set
+or clear flag with its registered output in one cluster, a gated register
+built from an ungated spare with an AOI22 feedback mux, a spare gate
+inserted into an existing path at FF (hold only improves), the clock and
+``scan_en`` hookup, the locked places, and the four-state runs and the
+equivalence with the spare flops present.

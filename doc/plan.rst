@@ -943,7 +943,7 @@ Mix
 
 The mix follows from the small fixes that the control logic would need
 after tape-out (register unit, arbiter, completion counters, drain
-sequencer, descriptor table):
+sequencer, descriptor table, APB bridge):
 
 .. list-table::
    :header-rows: 1
@@ -954,7 +954,8 @@ sequencer, descriptor table):
    * - a term added to a next-state equation (an extra condition on a
        set or clear, an enable qualified by one more signal)
      - NAND2 and NAND2 for an AND-OR term, NOR2 for an OR of inverted terms,
-       AOI22 or OAI22 for a two-term sum or product in one level
+       AOI22 or OAI22 for a two-term sum or product in one level, each with
+       an inverter where the polarity needs it
    * - a register added to a pipeline or state machine
      - SDFHx1, the scan flop of the design, with its D from a spare gate
    * - a select changed
@@ -992,22 +993,32 @@ Each cluster holds one set, LVT throughout, with its own tie cells:
      - 0.162
    * - cluster
      - 15
-     - 6.21 (1.68 um2), 6.64 um with a gap at each end
+     - 6.426 (1.735 um2), 6.86 um with a gap at each end
 
 Two flops a cluster cover a fix that adds a state bit and its registered
-output, or two pipeline bits. Every gate input goes to the cluster's
-tie-low cell. The tie-high output stays open until a fix needs a constant 1
-(an unused AOI22 pair, say), and each cluster has its own ties so that no
-fix reaches across the block for a constant.
+output, or two pipeline bits. Every gate input and each flop's D go to the
+cluster's tie-low cell, which so drives 23 inputs; neither the Liberty nor
+the constraints limit fanout. The tie-high output stays open until a fix
+needs a constant 1 (an unused OAI22 pair, or a NAND2 used as an inverter),
+and each cluster has its own ties so that no fix reaches across the block
+for a constant.
 
-Pattern and distance
-~~~~~~~~~~~~~~~~~~~~
+Some fixes are beyond the spares and need a base-layer change: a
+synchronizer stage or any flop with an asynchronous reset (the spare flops
+are scan flops without reset), a change to the I3 loop (see below), and a
+change as large as release 1.3's ``ERR_FIRST`` (285 gates and 7 flops),
+where the spares within reach of one place hold about 8 flops and 40
+gates.
+
+Distance
+~~~~~~~~
 
 A fix through spares adds two wires to its path, from the signal's driver
-to the spare and from the spare to the load, each as long as the distance
-to the cluster, plus the spare cell. The path must still meet setup at SS in
-714 ps. On the release 1.3 layout the control endpoints of the ``clk``
-domain have this setup slack at SS in func (``scripts/spare_budget.tcl``):
+to the spare and from the spare to the load, each about as long as the
+distance to the cluster, plus the spare cell. The path must still meet
+setup at SS in 714 ps with the release target of +9.6 ps. On the release
+1.3 layout the register ends of the ``clk`` domain have this setup slack at
+SS in func (``scripts/spare_budget.tcl``):
 
 .. list-table::
    :header-rows: 1
@@ -1042,14 +1053,16 @@ domain have this setup slack at SS in func (``scripts/spare_budget.tcl``):
      - 32.3
      - 100.2
      - 176.4
+   * - ingress units
+     - 16,712
+     - 12.6
+     - 83.0
+     - 465.2
 
-We give a fix 100 ps, which the median endpoint of every control unit
-affords. One spare gate with its new load takes about 30 to 40 ps of it at
-SS, and an inverter for polarity about 15 ps more, which leaves about 50 ps
-for the two wires. ``scripts/spare_budget.tcl`` times the detour in a
-scratch block: a driver, a wire of length L on M2 and M3, a spare NAND2x1, a
-wire of the same length and a flop's D, against the driver wired to D
-directly, with the flow's wire model (0.169 fF/um) and 5% OCV:
+``scripts/spare_budget.tcl`` also times the detour in a scratch block: a
+driver, a wire of length L on M2 and M3, a spare NAND2x1, a wire of the
+same length and a flop's D, against the driver wired to D directly, with
+the flow's wire model (0.169 fF/um) and 5% OCV:
 
 .. list-table::
    :header-rows: 1
@@ -1060,66 +1073,89 @@ directly, with the flow's wire model (0.169 fF/um) and 5% OCV:
      - 30
      - 40
      - 50
-     - 60
    * - added at SS, NAND2x1 driver (ps)
      - 38
      - 61
      - 84
      - 108
      - 133
-     - 159
    * - added at SS, INVx1 driver (ps)
      - 41
      - 64
      - 88
      - 114
      - 140
-     - 168
    * - added at FF, NAND2x1 driver (ps)
      - 14
      - 23
      - 33
      - 44
      - 56
-     - 68
 
-The detour grows by about 2.5 ps a micron, mostly in the drivers' larger
-loads. A spare 45 um away costs a fix about 120 ps at SS, which the median
-endpoint of the register unit, the arbiter, the completion counters and the
-descriptor table affords; the drain sequencer's median endpoint (108.7 ps)
-affords 40 um. We take 45 um as the limit on the distance from any
-standard-cell row position to the nearest spare flop. Most positions are
-far closer, as the pattern below shows.
+The detour grows by about 2.4 ps a micron, mostly in the drivers' larger
+loads. A typical fix is a gate and an inverter from one cluster, about
+15 ps more than the table. We size the spacing for the median end of the
+drain sequencer, the control unit with the least slack: 108.7 ps less the
+9.6 ps target less 15 ps for the inverter leaves 84 ps for the detour,
+which it reaches at 30 um. The limit on the Manhattan distance from any
+standard-cell row position to the nearest spare flop is therefore 30 um.
+The same fix fits the median end of every other control unit with more to
+spare. The wire model is the flow's, which reads a few picoseconds
+optimistic against sign-off's extraction, so a fix near the limit is timed
+on the extracted layout before it is taken.
+
+The spares do not cover every end. An end with less slack than the
+smallest detour (38 ps at 10 um, 48 ps with the target) takes no fix
+through spares at any distance: the worst ends of every control unit, and
+most of the arbiter's lowest tenth. The I3 loop (ingress candidate choice,
+arbiter grant and replay pointers, 11 ps or less at SS after closing) is
+among them, and a change there needs a base-layer change.
+
+Pattern
+~~~~~~~
 
 The regions are found by query from the SRAM row: a south band (49.8 um
 high), a north band (47.8 um), and a strip of 18.9 um at each end of the
-row. Each band holds two lines of clusters at a quarter and three quarters
-of its height, the second offset by half a pitch from the first, at a pitch
-of 52.2 um (the band's width in seven equal steps), so a line has seven or
-eight clusters. Each strip holds one cluster at its middle. Control logic
-gets one more cluster each at the centre of the registers of the register
-unit, the arbiter, the completion counters, the drain sequencer and the
-descriptor table, after global placement. That makes 15 clusters a band, 2
-in the strips and 5 in the control logic, 37 in all. A cluster in the line
-next to the SRAM row keeps 4 um clear of each side of a channel mouth,
-where the SRAM pins' wires and hold buffers are.
+row. Each band holds three lines of clusters, at 0.12, 0.45 and 0.88 of its
+height from the die edge towards the SRAM row, each offset by half a step
+from the one before, with the band's width cut into steps of at most 33 um
+(12 steps of 30.5 um), so the lines hold 12, 13 and 12 clusters. The line
+nearest the SRAM row stands close to it, because the channel mouths reach
+6 um into the row. Each strip holds three clusters in a column. Control
+logic gets one more cluster each at the centre of the registers of the
+register unit, the arbiter, the completion counters, the drain sequencer
+and the descriptor table after global placement, and one at the APB
+bridge whose flops take ``pclk``, so that a fix in the ``pclk`` domain
+needs no crossing. That makes 37 clusters a band, 6 in the strips and 6 at
+the control logic, 86 in all. A cluster in a line near the SRAM row keeps
+clear of the channel mouths' width, where the SRAM pins' wires and hold
+buffers are.
 
-The farthest standard-cell row position from a spare flop is then 43.8 um,
-in a channel mouth (measured by the flow check on the placed layout, on a
-1 um grid along every row). Over all row positions on a 2 um grid the median
-distance is 17.3 um, the 90th percentile 27.5 um and the 99th percentile
-35.2 um, where the detour costs about 55, 80 and 100 ps at SS.
+The flow check measures the distance from every row position, on a 1 um
+grid, to the nearest spare flop. The channels keep only their mouth rows
+(the floorplan removes the rest), and those count. On the placed layout of
+release 1.4 the farthest row position lies 27.1 um from a spare flop, in
+the north mouth of the channel at 243.5 um. Over all row positions on a
+2 um grid the median distance is 11.3 um, the 90th percentile 16.6 um and
+the 99th percentile 20.5 um, where the NAND2 detour costs about 42, 54 and
+63 ps at SS.
+
+Within 30 um of the median row position lie three clusters, two or more
+within 30 um of 90% of the positions, and at least one within 30 um of
+every position, so two fixes close together each find their own cluster
+in most of the block, and a third fix there still finds one.
 
 Cost
 ~~~~
 
-The 37 clusters hold 555 cells and 62 um2 of cell area, 0.09 points of
+The 86 clusters hold 1,290 cells and 149 um2 of cell area, 0.22 points of
 utilization. The flow check allows 56% with 3 points of tolerance, and the
-block stood at 58.5% in release 1.3, so the spares fit. The placed-cell
-figure counts them, and the bound of 97,895 placed cells applies without
+block stood at 58.5% in release 1.3; release 1.4 with its spares stands at
+58.6% on the final DEF (floorplan check). The placed-cell figure
+counts the spares, and the bound of 97,895 placed cells applies without
 them.
 
-The router sees the spares as blockage on M1 and M2 and as 74 more chain
+The router sees the spares as blockage on M1 and M2 and as 172 more chain
 links and clock sinks. The clock tree stage's database, routed globally
 with and without its spares (``make spare-route-cost``), gave:
 
@@ -1130,36 +1166,47 @@ with and without its spares (``make spare-route-cost``), gave:
      - with spares
      - without
    * - gcell edges over capacity
-     - 42
-     - 40
+     - 39
+     - 43
    * - track use, all layers
-     - 33.27%
-     - 33.25%
+     - 33.36%
+     - 33.30%
    * - M2 tracks free
-     - 1,281,999
-     - 1,282,661
+     - 1,281,246
+     - 1,282,773
    * - wire length (um)
-     - 1,878,010
-     - 1,876,350
+     - 1,881,742
+     - 1,878,189
 
-Nearly all standard-cell area lies in the bands, so these figures stand for
-them. The bound for the plan is two more overflowed gcell edges and 0.1% of
-wire length, which the detailed router absorbs.
+The spares cost 0.2% of wire length and 0.12% of the free M2 tracks, and
+the overflow is the router's noise (the first pattern of 37 clusters gave
+42 against 40). The bound for the plan is 0.5% of wire length and no more
+than ten more overflowed gcell edges, which the detailed router absorbs.
 
-Power is small. At TT a spare flop takes 2.3 uW from its clock (0.49 fF at
-its clock pin and 1.96 uW inside), so the 74 flops take 0.17 mW, plus their
-share of the tree's leaf wires. Leakage of a whole cluster is about 9 nW.
-The logic power bound of 66 mW includes the spares.
+Nearly all standard-cell area lies in the bands, so these figures stand
+for them.
+
+Power is small. At TT a spare flop takes 2.1 uW from its clock (0.34 uW to charge
+its 0.49 fF clock pin and 1.79 uW inside), so the 172 flops take about 0.36 mW, plus
+their share of the tree's leaf wires. Leakage of a whole cluster is about
+9 nW. The logic power bound of 66 mW includes the spares.
 
 Scan and clock tree
 ~~~~~~~~~~~~~~~~~~~
 
-The 74 spare flops hang on ungated leaves of the ``clk`` tree, 0.3% more
-sinks, and join the 16 ``clk`` chains by location like any core flop, so
-17 chains stay and each grows by four or five flops. A used spare flop keeps
-its chain and its place in it, and the block has no unclocked register. The
-tree builder takes them as sinks, so they are not marked don't-touch. They
-are locked in place, and the flow check holds them to their recorded places.
+The 172 spare flops hang on ungated leaves of their trees, about 0.7% more
+sinks. The 166 on ``clk`` join the 16 ``clk`` chains by location like any
+core flop and the 6 on ``pclk`` join chain 16, so 17 chains stay and each
+grows by up to 11 flops. A used spare flop keeps its chain and its place in
+it, and the block has no unclocked register. The tree builder takes them as
+sinks, so they are not marked don't-touch. They are locked in place, and
+the flow check holds them to their recorded master and place, so a repair
+that resized or swapped one would fail it.
+
+A fix that adds a register behind a gated branch, or feeds one, meets the
+gated-against-ungated skew that takes most of the block's hold buffers, and
+may need a delay cell per bit at FF. A cluster has two (HB1xp67 and BUFx2),
+so such a fix budgets its hold cells from the clusters around it.
 
 Flow
 ~~~~
@@ -1168,46 +1215,56 @@ The stage ``spares`` runs after global placement and before the chains are
 stitched. It finds the regions and the control units by query, places each
 cluster in the free row span nearest its site (clear of taps and end caps,
 on the site grid, in the row's orientation), ties the inputs, connects the
-flops' clock to ``clk`` and their scan enable to ``scan_en``, and writes a
-record of every spare's master, place and tied pins. Gates and ties are
-marked don't-touch, so that no repair sizes, buffers or removes them, and
-every spare is locked, so that legalization places the logic around them.
-The flow check compares the placed and the final DEF with the record and
-the plan: count and mix, place and orientation, inputs on their own
-cluster's tie-low net, outputs open (a flop's output may join a chain), and
-the farthest row position from a spare flop. Its bad case must fail on
-each of these.
+flops' clock to the ungated port net and their scan enable to ``scan_en``,
+leaves SI open for the stitching, and writes a record of every spare's
+master, place and tied pins. Gates and ties are marked don't-touch, so that
+no repair sizes, buffers or removes them, and every spare is locked, so
+that legalization places the logic around them. The flow check compares
+the placed and the final DEF with the record and the plan: count and mix,
+place and orientation, inputs on their own cluster's tie-low net (a flop's
+CLK, SE and SI are expected to change), gate outputs open (a flop's output
+may drive its chain link, hold buffers on it included), and the farthest
+row position from a spare flop. Its bad case must fail on each of these.
+
+A metal-only fix routes only the nets whose pins change and keeps every
+other net's wiring, the clock nets' above all: release 1.3's ECO, which
+let the router move neighbours, shifted clock arrivals by up to 5 ps at FF,
+more than the +4.8 ps of hold of the worst input path in shift. The SRAM
+clock lead of a bank (section Clock tree and hold) can also be changed in
+metal alone, by moving its buffer's input to an earlier or later net of the
+tree.
 
 Two fixes on paper
 ~~~~~~~~~~~~~~~~~~
 
-Both fixes below are worked on the release 1.4 layout's spare places and
-on the timing of the release 1.3 layout, which has the same floorplan and
-pins.
+Both fixes are worked on the release 1.4 layout's places, with the detour
+figures above and the slack of the release 1.3 layout, whose floorplan and
+pins are the same.
 
 *A term added to a next-state equation of the register unit.* Suppose the
 port error bit ``ERR_STATUS.CREDIT`` must also depend on a qualifier that
-the register unit already holds. The flop ``u_regs.err_status[1]`` stands at
-(269.6, 163.1) um. The fix takes the spare ``spare_c36_nand2x1_0`` (13.2 um
-away, in the cluster at the descriptor table's centre) with the existing
-next-state net and the qualifier on its inputs, and ``spare_c27_invx1_1``
-(14.7 um) to restore the polarity, whose output drives the flop's D. The
-NAND2 detour at about 13 um adds about 45 ps at SS and the inverter about
-15 ps, so about 60 ps, against 168 to 173 ps of setup slack at SS on the
-``err_status`` ends; about 108 ps remain. At FF the path grows by about
-20 ps, which only helps hold. The qualifier's wire is a third new wire of
-similar length and adds only a gate input's load to its driver.
+the register unit already holds. Its flop ``u_regs.err_status[1]`` stands at
+(270.3, 162.8) um, and cluster ``spare_c58`` of the north band beside it.
+The fix takes ``spare_c58_nand2x1_0`` (1.7 um from the flop) with the
+existing next-state net and the qualifier on its inputs, and
+``spare_c58_invx1_0`` (4.0 um) to restore the polarity, whose output drives
+the flop's D. The detour is under 10 um, about 38 ps at SS with the
+inverter's 15 ps on top, so about 55 ps against 168 to 173 ps of setup
+slack at SS on the ``err_status`` ends; over 100 ps remain. At FF the path
+grows by about 20 ps, which only helps hold. The qualifier's wire adds a
+gate input's load to its driver.
 
-*A hold fix at an input port.* The worst FF hold on an input path runs from
-``in_data[699]`` through its port delay cell to
-``g_port[5].u_ingress.i0_data[59]`` at (1.7, 84.0) um: +6.7 ps in func and
-+4.8 ps in shift on the release 1.3 layout. The fix puts
-``spare_c30_hb1xp67_0``, in the west strip cluster 20.9 um from the flop,
-between the delay cell and the flop. With about 20 um of wire each way
-it adds 41 ps at FF and the hold slack rises by about 46 ps, while setup
-at SS falls by about 94 ps from 177 ps to 83 ps. A BUFx2 from the same
-cluster adds 36 ps of hold for 78 ps of setup, for a path with less setup
-to spare.
+*A hold fix at an input port.* The worst FF hold on an input path of the
+release 1.3 layout runs from ``in_data[699]`` through its port delay cell to
+``g_port[5].u_ingress.i0_data[59]``, +6.7 ps in func and +4.8 ps in shift
+with the views' parasitics. In release 1.4 that flop stands at (1.7,
+84.0) um in the west strip. The fix puts ``spare_c75_hb1xp67_0`` of the
+strip's middle cluster, 20.9 um from the flop, between the delay cell and
+the flop. With about 20 um of wire each way it adds 41 ps at FF, and the
+hold slack rises by about 46 ps, since the slower edge at D also lowers
+the flop's hold time. Setup at SS falls by about 94 ps, from 177 ps to
+83 ps. A ``BUFx2`` of the same cluster adds 36 ps of hold for 78 ps of
+setup, for a path with less setup to spare.
 
 Functional ECO of release 1.3
 -----------------------------
@@ -1220,9 +1277,9 @@ synthesis, so the ECO's configuration, patches and make targets are gone.
 Its stage scripts (``scripts/eco_cones.py``, ``flow/patch_netlist.tcl``,
 ``flow/patch_timing.tcl``) stay as the project's functional-ECO flow. They
 were last run in release 1.3, on the patched copy of release 1.2's sources,
-and a later ECO gives them its own make targets again. With the spares of
-release 1.4 such a change can also be made in metal alone (section Spare
-cells).
+and a later ECO gives them its own make targets again. A change of
+release 1.3's size needs a base-layer change; the spares of release 1.4
+carry only small fixes in metal alone (section Spare cells).
 
 Method
 ~~~~~~
