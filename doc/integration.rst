@@ -78,7 +78,11 @@ order of the cells that they serve. The west edge offers about 3,780 M4
 tracks for its 1,234 pins and the east edge the same for 1,043, so a pin
 stands about every 3.1 tracks on the west and every 3.6 on the east. The
 chip's wiring to the ingress and drain buses should arrive in the pin order
-of the LEF. The block uses every layer up to M7 for its signals and grid, and
+of the LEF. Since release 1.4 the floorplan places every pin on the shape
+that ``flow/pin_table.txt`` gives it, a table written from release 1.3's
+abstract, so the pins of release 1.3 hold whatever the netlist. The
+floorplan check and the views check compare the layout and the abstract
+with that table. The block uses every layer up to M7 for its signals and grid, and
 the stack has nothing above M7, so no chip wiring crosses the block.
 
 Clocks and resets
@@ -455,6 +459,41 @@ cell, where sign-off drives it with ``BUFx4f_ASAP7_75t_L`` and its 12.9 ps,
 so sign-off reads that path higher and its worst hold at FF is +6.1 ps
 inside the block. The chip's own driver adds its delay to the path in the
 same way.
+
+Spare cells
+-----------
+
+Release 1.4 carries 86 clusters of spare cells for metal-only fixes after
+the base-layer tape-out (see the *Ulundi-RCU plan*, section Spare cells).
+Each cluster stands in one row, 6.9 um wide, and holds two ``SDFHx1`` scan
+flops, two ``NAND2x1``, two ``NOR2x1``, an ``AOI22x1``, an ``OAI22x1``, two
+``INVx1``, an ``INVx2``, a ``BUFx2``, an ``HB1xp67`` and its own ``TIELOx1``
+and ``TIEHIx1``, all LVT. Their instances are named
+``spare_cNN_MASTER_INDEX`` (``spare_c07_nand2x1_1``, say) and the tie-low
+net ``spare_cNN_low``.
+
+* Clusters ``spare_c00`` to ``spare_c36`` stand in three lines in the south
+  band, ``spare_c37`` to ``spare_c73`` in three lines in the north band,
+  ``spare_c74`` to ``spare_c79`` in the west and east strips, and
+  ``spare_c80`` to ``spare_c84`` at the registers of the register unit,
+  the arbiter, the completion counters, the drain sequencer and the
+  descriptor table. The flops of ``spare_c85``, at the APB bridge, take
+  ``pclk``. ``build/rcu/spares/spares.txt`` lists every spare with its
+  master, place and tied pins, and ``doc/layout_spares.png`` marks them on
+  the layout (``make spare-picture``).
+* Every gate input is on its cluster's tie-low net, and every gate output
+  is open. The tie-high output is open for a fix that needs a constant 1.
+* The spare flops take ``clk`` (``pclk`` in ``spare_c85``) from ungated
+  leaves of the tree and ``scan_en``, with D tied low. They sit in the
+  chains of their clock like any core flop, so a chain's length includes
+  its spare flops, and a spare flop that a fix uses keeps its place in its
+  chain. It has no reset, like every scan flop of the design.
+* The gates and ties are marked don't-touch in the database and every spare
+  is locked, so no later stage moves, sizes, buffers or removes them. A
+  metal-only fix must take the same care: the fix's own repair should run
+  with the spares it uses freed and the rest kept.
+* No spare is in any timing path of the functional mode. In shift the
+  spare flops are timed like the other chain links.
 
 Release 1.3
 -----------

@@ -18,6 +18,27 @@ source $::env(FLOW_SCRIPTS)/open.tcl
 source $::env(FLOW_SCRIPTS)/report.tcl
 report_stage closing_start
 
+# The recovery is taken back whole when one end finishes under its margin,
+# and the ends that start nearest the worst finish nearest it. The cells of
+# the paths into the ends within the guard of the worst slack are therefore
+# held out of the recovery.
+proc recovery_hold_cells {guard} {
+    set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set cells {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max [expr {$worst + $guard}]] {
+        foreach point [get_property $path_end points] {
+            foreach cell [get_cells -quiet -of_objects [get_property $point pin]] {
+                if {![[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+                    dict set cells [get_full_name $cell] $cell
+                }
+            }
+        }
+    }
+    puts "recovery holds [dict size $cells] cells on the paths within $guard ps of the worst slack ([format %.1f $worst] ps)"
+    return [dict values $cells]
+}
+
 # REPAIR ON THE KIT'S EXTRACTION
 # The stage's own extraction reads gated clock subtrees faster than the kit's
 # extractor does, so the last repairs work on the latter. The first pass
@@ -32,7 +53,10 @@ for {set pass 1} {$pass <= $closing_passes} {incr pass} {
     remove_fillers
     global_route -start_incremental
     if {$pass == 1} {
+        set held [recovery_hold_cells $closing_recovery_guard]
+        set_dont_touch $held
         repair_timing -recover_power $closing_power_recovery -setup_margin $closing_recovery_margin
+        unset_dont_touch $held
     }
     repair_timing -setup -setup_margin $closing_setup_margin
     unset_dont_use $hold_cells

@@ -91,14 +91,18 @@ set spare_mix {
     HB1xp67_ASAP7_75t_L 1
 }
 set spare_tie_cells {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L}
-set spare_pitch 60
-set spare_lines 2
-set spare_control_units {u_regs u_arbiter u_complete u_drain u_desc_table}
-set spare_clusters 37
-set spare_max_distance 45
+# Each band is cut into equal steps no longer than the pitch.
+set spare_pitch 33
+# The line nearest the SRAM row stands close to it, since the channel mouths
+# reach 6 um into the row.
+set spare_line_heights {0.12 0.45 0.88}
+set spare_strip_clusters 3
+set spare_control_units {u_regs clk u_arbiter clk u_complete clk u_drain clk u_desc_table clk u_apb pclk}
+set spare_clusters 86
+set spare_max_distance 30
 set spare_gap 0.216
 # Clusters near the SRAM row keep this far from the sides of a channel mouth.
-set spare_mouth_clear 4.0
+set spare_mouth_clear 0.5
 set spare_mouth_depth 20.0
 
 # PORT BUFFERS
@@ -176,8 +180,11 @@ set closing_rules $platform_dir/rcx_patterns.rules
 set closing_setup_margin 11
 set closing_hold_margin 6
 # The power recovery is taken back whole where it ends under its own margin,
-# so it stops a picosecond above the setup margin. Its routes cost about
-# 7 ps of setup (record r16), which the second pass repairs.
+# so it stops a picosecond above the setup margin, and it leaves alone the
+# paths into the ends within 10 ps of the worst, where it ended 0.7 to
+# 0.9 ps under its margin (record r25). Its routes cost about 7 ps of setup
+# (record r16), which the second pass repairs.
 set closing_power_recovery 100
 set closing_recovery_margin 12
+set closing_recovery_guard 10
 set closing_passes 2

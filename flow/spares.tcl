@@ -43,32 +43,40 @@ for {set index 0} {$index + 1 < [llength $sorted]} {incr index} {
 }
 
 # CLUSTER SITES
-# Each band holds lines of clusters at even heights, and each line is offset
-# by half a pitch from the one before, so that the farthest row position lies
-# between three clusters. Each strip holds one cluster at its middle.
+# Each band holds lines of clusters, at heights given as fractions of the
+# band from the die edge towards the SRAM row, and each line is offset by
+# half a pitch from the one before, so that the farthest row position lies
+# between three clusters. Each strip holds a column of clusters at its
+# middle.
 set sites {}
 foreach band {south north} {
     lassign [dict get $regions $band] x1 y1 x2 y2
     set width [expr {$x2 - $x1}]
     set columns [expr {int(ceil($width / double([dbu $spare_pitch])))}]
     set step [expr {$width / double($columns)}]
-    for {set line 0} {$line < $spare_lines} {incr line} {
-        set y [expr {$y1 + ($line + 0.5) * ($y2 - $y1) / double($spare_lines)}]
+    set line 0
+    foreach height $spare_line_heights {
+        set y [expr {$band eq "south" ? $y1 + $height * ($y2 - $y1) : $y2 - $height * ($y2 - $y1)}]
         set offset [expr {$line % 2 ? 0.0 : 0.5}]
         for {set column 0} {$column < $columns + ($line % 2)} {incr column} {
             set x [expr {$x1 + ($column + $offset) * $step}]
             lappend sites [list $band [expr {round(min(max($x, $x1), $x2))}] [expr {round($y)}]]
         }
+        incr line
     }
 }
 foreach strip {west east} {
     lassign [dict get $regions $strip] x1 y1 x2 y2
-    lappend sites [list $strip [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+    for {set index 0} {$index < $spare_strip_clusters} {incr index} {
+        set y [expr {$y1 + ($index + 0.5) * ($y2 - $y1) / double($spare_strip_clusters)}]
+        lappend sites [list $strip [expr {($x1 + $x2) / 2}] [expr {round($y)}]]
+    }
 }
 
 # Control logic gets one more cluster at the centre of each unit's registers,
-# since most fixes after tape-out land there.
-foreach unit $spare_control_units {
+# since most fixes after tape-out land there. A unit on another clock gets
+# its cluster's flops on that clock.
+foreach {unit clock} $spare_control_units {
     set sum_x 0.0
     set sum_y 0.0
     set count 0
@@ -97,7 +105,7 @@ foreach unit $spare_control_units {
         }
     }
     lassign [dict get $regions $nearest] x1 y1 x2 y2
-    lappend sites [list $nearest [expr {min(max($x, $x1), $x2)}] [expr {min(max($y, $y1), $y2)}] $unit]
+    lappend sites [list $nearest [expr {min(max($x, $x1), $x2)}] [expr {min(max($y, $y1), $y2)}] $unit $clock]
 }
 if {[llength $sites] != $spare_clusters} {
     error "[llength $sites] cluster sites found, the plan has $spare_clusters"
@@ -174,23 +182,26 @@ proc find_span {region x y width} {
 # CLUSTERS
 # The cells stand side by side in one row, ties at both ends, with a gap on
 # each side. Gate inputs go to the tie-low cell, and the tie-high output stays
-# open until a fix needs it. Flops get their clock from clk, ungated, and
-# scan_en, so that the chains and the tree take them like any core flop.
+# open until a fix needs it. Flops get their clock ungated from its port net
+# and scan_en, so that the chains and the tree take them like any core flop.
 # Their D is tied, and SI stays open until the chains are stitched.
-set clock_net [[$block findBTerm clk] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set record [open [file dirname $::env(FLOW_OUT)]/spares.txt w]
 set report [open $reports/spares.rpt w]
 puts $record "# cluster region x y (um), then its cells: name master x y orient tied pins"
 set number 0
 foreach site $sites {
-    lassign $site region x y unit
+    lassign $site region x y unit clock
+    if {$clock eq ""} {
+        set clock clk
+    }
+    set clock_net [[$block findBTerm $clock] getNet]
     set cluster [format "%sc%02d" $spare_prefix $number]
     lassign [find_span $region $x $y $cluster_width] row left
     set orient [$row getOrient]
     set bottom [[$row getBBox] yMin]
     puts $record [format "cluster %s %s %.3f %.3f" $cluster $region [um [expr {$left + $cluster_width / 2}]] [um $bottom]]
-    puts $report [format "%-14s %-6s %8.3f %8.3f  %s" $cluster $region [um $left] [um $bottom] $unit]
+    puts $report [format "%-14s %-6s %8.3f %8.3f  %-4s %s" $cluster $region [um $left] [um $bottom] $clock $unit]
 
     set x [expr {$left + [dbu $spare_gap]}]
     set placed {}

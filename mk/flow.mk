@@ -156,3 +156,17 @@ spare-route-cost: $(cts_STAMP)
 	    timeout $(STAGE_TIMEOUT) $(LAYOUT_RUN) scripts/spare_route_cost.tcl > $(FLOW_RUN)/spare_route_cost/route_cost.log 2>&1 \
 	    || { tail -20 $(FLOW_RUN)/spare_route_cost/route_cost.log; exit 1; }
 	grep -E "^ROUTE COST|spare cells removed|Overflow:|Total wirelength|^M[1-7] " $(FLOW_RUN)/spare_route_cost/route_cost.log
+
+# SPARE BUDGET
+# The figures of the plan's section on spare cells: setup slack by unit, the
+# delay of a detour through a spare, the hold fix at an input and the spares'
+# power, on the final layout with the views' parasitics.
+.PHONY: spare-budget
+spare-budget: $(views_STAMP)
+	rm -rf $(FLOW_RUN)/spare_budget
+	mkdir -p $(FLOW_RUN)/spare_budget
+	FLOW_HOME=$(FLOW_HOME) TECH_DIR=$(abspath $(TECH_DIR)) SPARE_DEF=$(abspath $(FLOW_RUN)/final/$(FLOW_TOP).def) \
+	    SPARE_SPEF_DIR=$(abspath $(FLOW_RUN)/views) SPARE_OUT=$(abspath $(FLOW_RUN)/spare_budget) \
+	    timeout $(STAGE_TIMEOUT) openroad -no_init -no_splash -exit scripts/spare_budget.tcl \
+	    > $(FLOW_RUN)/spare_budget/run.log 2>&1 || { tail -20 $(FLOW_RUN)/spare_budget/run.log; exit 1; }
+	grep -A200 "^SETUP SLACK BY UNIT" $(FLOW_RUN)/spare_budget/run.log | grep -v "^\[\|^read " 
