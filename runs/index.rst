@@ -298,3 +298,17 @@ estimates.
      - 0
      - 98,535
      - 58.4%
+   * - *Release 1.4 layout: pins from a table and spare cells* (r25)
+     - 0e2327e to dd81433
+     - flow to GDS in five runs (pins from the table, 37 then 86 spare
+       clusters, the closing recovery held off the paths nearest the
+       worst); partial sign-off (equiv, rtl, structure, parasitics, slack)
+       on the 37-cluster layout; floorplan check of both; routing cost of
+       the spares
+     - flow closing +11.7 (SS, run 5); sign-off func +11.3 at SS on run 2
+     - 0
+     - flow +6.1 (FF, run 5); sign-off +5.3 on run 2
+     - 54 at global route (run 5)
+     - 0
+     - 99,352 with 1,290 spares (98,062 without)
+     - 58.6%
