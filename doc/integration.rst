@@ -412,53 +412,37 @@ constraints' form, an SDC that sources the helper by its path.
 Up to release 1.3's first ECO layout the views took their parasitics from
 the layout tool's own extraction, which reads the gated clock subtrees
 faster than the kit's extractor. The read-back then gave setup at SS in
-func of -21.7 ps on the release 1.2 layout (-20.6 ps on the ECO layout),
-where sign-off reads +14.3 ps (+12.6 ps). The views are now written from
-the kit's extraction, and the read-back gives (``make views-check`` and
-``make eco-views-check``, record r23):
+func of -21.7 ps on the release 1.2 layout, where sign-off read +14.3 ps.
+The views are written from the kit's extraction since release 1.3, and the
+read-back of release 1.4 gives (``make views-check``, record r26):
 
 .. list-table::
    :header-rows: 1
 
    * - mode
      - corner
-     - release 1.2 setup (ps)
-     - release 1.2 hold (ps)
-     - release 1.3 setup (ps)
-     - release 1.3 hold (ps)
+     - setup (ps)
+     - hold (ps)
    * - func
      - SS
-     - +14.3
-     - +12.9
-     - +12.6
-     - +13.3
+     - +13.5
+     - +12.4
    * - func
      - FF
-     - +127.2
-     - +4.1
-     - +128.1
-     - +4.4
+     - +166.5
+     - +6.0
    * - shift
      - SS
-     - +438.8
-     - +28.1
-     - +224.1
-     - +28.1
+     - +224.2
+     - +28.2
    * - shift
      - FF
-     - +562.1
-     - +9.1
-     - +438.9
-     - +9.1
+     - +447.2
+     - +8.1
 
-Setup at SS now equals sign-off's within 0.1 ps. Hold at FF in func reads
-+4.1 ps (+4.4 ps on the ECO layout), on
-the path from the port ``scan_in[4]`` to the scan input of
-``g_port[4].u_ingress.u_write_out.q[51]``. The views drive the port with no
-cell, where sign-off drives it with ``BUFx4f_ASAP7_75t_L`` and its 12.9 ps,
-so sign-off reads that path higher and its worst hold at FF is +6.1 ps
-inside the block. The chip's own driver adds its delay to the path in the
-same way.
+The views drive the ports with no cell, where sign-off drives every input
+with ``BUFx4f_ASAP7_75t_L``, so an input path's hold reads lower in the
+views. The chip's own driver adds its delay to the path in the same way.
 
 Spare cells
 -----------
@@ -495,26 +479,23 @@ net ``spare_cNN_low``.
 * No spare is in any timing path of the functional mode. In shift the
   spare flops are timed like the other chain links.
 
-Release 1.3
------------
+Releases 1.3 and 1.4
+--------------------
 
-Release 1.3 adds the register ``ERR_FIRST`` at APB offset 0x018 (see the
+Release 1.3 added the register ``ERR_FIRST`` at APB offset 0x018 (see the
 *Ulundi-RCU interface*, section First error) as an ECO on the release 1.2
-layout. No port, pin, side or timing budget changes, and software that
+layout, and release 1.4 implements the same function again from synthesis.
+No port, pin, side or timing budget changed in either, and software that
 never reads 0x018 sees the block of release 1.2, except that an access to
 0x018 no longer ends with PSLVERR.
 
-* The abstract is unchanged. ``make eco-views-check`` compares the ECO's
-  LEF with the released one, line by line apart from the writer's header.
+* The abstract of release 1.4 equals release 1.2's and 1.3's line for line
+  but for the writer's header. ``make views-check`` compares its pins with
+  the pin table.
 * The Liberty models, the netlist, the SPEF and the hand-off SDC are
-  renewed from the ECO layout, on the kit's extraction as for the released
-  views. ``make eco-handoff`` builds them into
-  ``build/eco/views`` and reads them back as for the released views, and the
-  layout is ``build/eco/patch_final/rcu.def`` and ``rcu.gds``.
-* The seven new flops are scan flops on ``clk``. They join chain 14, which
-  grows from 1,511 to 1,518 flops, so the tester's patterns for that chain
-  change; the other 16 chains keep their length and order. The chain order
-  of the ECO is ``build/eco/patch_netlist/chains.txt``.
-* The new flops hang on existing leaves of the ``clk`` tree, and the tree
-  was not rebuilt. The clock arrival at the released registers moves by
-  0.1 ps at the median and by at most 7.1 ps at SS (record r20).
+  renewed from the release 1.4 layout, which is a new placement and tree:
+  every internal timing figure changes, the port budgets do not.
+* The chains keep their count and ports. Chains 0 to 15 on ``clk`` hold
+  1,521 to 1,522 flops each, spare flops included, and chain 16 on ``pclk``
+  holds 61, so the tester's patterns change for every chain. The chain
+  order is ``build/rcu/cts/chains.txt``.

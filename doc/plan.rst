@@ -1237,34 +1237,40 @@ tree.
 Two fixes on paper
 ~~~~~~~~~~~~~~~~~~
 
-Both fixes are worked on the release 1.4 layout's places, with the detour
-figures above and the slack of the release 1.3 layout, whose floorplan and
-pins are the same.
+Both fixes are worked on the release 1.4 layout, with the detour figures
+above and the slack that ``make spare-budget`` reads on the final DEF with
+the hand-off parasitics.
 
 *A term added to a next-state equation of the register unit.* Suppose the
 port error bit ``ERR_STATUS.CREDIT`` must also depend on a qualifier that
 the register unit already holds. Its flop ``u_regs.err_status[1]`` stands at
-(270.3, 162.8) um, and cluster ``spare_c58`` of the north band beside it.
+(270.3, 162.8) um, with cluster ``spare_c58`` of the north band beside it.
 The fix takes ``spare_c58_nand2x1_0`` (1.7 um from the flop) with the
 existing next-state net and the qualifier on its inputs, and
 ``spare_c58_invx1_0`` (4.0 um) to restore the polarity, whose output drives
-the flop's D. The detour is under 10 um, about 38 ps at SS with the
-inverter's 15 ps on top, so about 55 ps against 168 to 173 ps of setup
-slack at SS on the ``err_status`` ends; over 100 ps remain. At FF the path
-grows by about 20 ps, which only helps hold. The qualifier's wire adds a
-gate input's load to its driver.
+the flop's D. The detour is under 10 um, at most 38 ps at SS with the
+inverter's 15 ps on top, so about 55 ps against 270.9 ps of setup slack at
+SS on that end; over 200 ps remain. At FF the path grows by about 20 ps,
+which only helps hold. The qualifier's wire adds a gate input's load to its
+driver.
 
-*A hold fix at an input port.* The worst FF hold on an input path of the
-release 1.3 layout runs from ``in_data[699]`` through its port delay cell to
-``g_port[5].u_ingress.i0_data[59]``, +6.7 ps in func and +4.8 ps in shift
-with the views' parasitics. In release 1.4 that flop stands at (1.7,
-84.0) um in the west strip. The fix puts ``spare_c75_hb1xp67_0`` of the
-strip's middle cluster, 20.9 um from the flop, between the delay cell and
-the flop. With about 20 um of wire each way it adds 41 ps at FF, and the
-hold slack rises by about 46 ps, since the slower edge at D also lowers
-the flop's hold time. Setup at SS falls by about 94 ps, from 177 ps to
-83 ps. A ``BUFx2`` of the same cluster adds 36 ps of hold for 78 ps of
-setup, for a path with less setup to spare.
+*A hold fix at an input port.* The worst FF hold on an input path runs from
+``in_data[78]`` through its port delay cell ``input25221`` (HB4xp67) to
+``g_port[0].u_ingress.i0_data[78]`` at (17.9, 170.4) um: +6.5 ps in func and
++3.7 ps in shift as ``scripts/spare_budget.tcl`` reads them, with the
+constraints' driving cell at the port. The fix puts
+``spare_c37_hb1xp67_0``, 9.7 um from the flop in the north band's outer
+line, between the delay cell and the flop. With about 10 um of wire each
+way it adds 26.6 ps at FF, and the hold slack rises by 27.1 ps (the slower
+edge at D also lowers the flop's hold time) to +33.6 ps in func and
++30.8 ps in shift. Setup at SS falls by 58.9 ps, from 187.1 ps to 128.2 ps.
+The ``spare_c37_bufx2_0`` beside it would add 23.5 ps of hold for 53.8 ps
+of setup.
+
+On the release 1.4 layout the arbiter's median end (105.2 ps at SS) is the
+tightest of the control units, where the drain sequencer's was on release
+1.3's; with the inverter and the target it allows a detour of 28.5 um, and
+the farthest row position is 27.1 um from a spare flop.
 
 Functional ECO of release 1.3
 -----------------------------
