@@ -312,3 +312,14 @@ estimates.
      - 0
      - 99,352 with 1,290 spares (98,062 without)
      - 58.6%
+   * - *Whole sign-off run of release 1.4* (r26)
+     - dd81433 (layout of run 5 of r25)
+     - sign-off (whole, ``--record``), SIGNOFF PASS, 28 checks; every
+       project check of ``make signoff``
+     - func +13.5/+113.4/+156.4; shift +224.2/+368.4/+447.2 (SS/TT/FF)
+     - 0 everywhere
+     - func +14.1/+11.4/+6.0; shift +14.1/+11.4/+6.0 (SS/TT/FF)
+     - 54 at global route
+     - 0
+     - 99,352 with 1,290 spares (98,062 without)
+     - 58.6%
