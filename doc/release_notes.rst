@@ -1,6 +1,97 @@
 Ulundi-RCU release notes
 ========================
 
+Release 1.4
+-----------
+
+Release 1.4 is the block of the chip's next base-layer tape-out. The
+``ERR_FIRST`` change of release 1.3 is back in ``rtl/`` and ``tb/``, so the
+RTL is again the one description of the silicon, and spare cells are
+designed in, so that a fix after this tape-out can change metal only. The
+block is implemented again from synthesis on the frozen outline, with the
+floorplan, SRAM row and grid as released and the pins of release 1.3.
+The layout (final DEF MD5 552513bb8a3822704c58f6428591b3c6) passed the
+whole sign-off run with ``--record`` at commit dd81433 (SIGNOFF PASS, 28
+checks, record r26). Its release run from a fresh clone of commit c60ef30
+had not ended when these notes were written.
+
+Changes
+~~~~~~~
+
+* RTL and bench: release 1.3's patched copy exactly (``ERR_FIRST`` in
+  ``rcu_regs``, 7 flops, and its bench), so a diff against that copy is
+  empty. The ``ERR_FIRST`` crossing is in ``signoff/rcu.toml``, and its
+  proof is ``make err-first-proof``, run in CI and by ``make signoff``.
+  Survivor 109's proof passes again on the new RTL.
+* Bench: inside the twelve runs, beats, descriptors and drain requests at
+  c1, c2 and c3 after a core reset (``core_reset``), beats written in the
+  cycle that completes their slot and a duplicate granted after its slot is
+  freed and armed again (``reload``), and duplicates that meet bank
+  conflicts and replay (``conflicts``). The interface now says where such a
+  late duplicate's data goes, and that only a duplicate can be late.
+* Spare cells: 86 clusters of 15 cells (two scan flops, eleven gates and
+  their own tie cells), 1,290 cells and 149 um2, placed by the new stage
+  ``spares`` after global placement, locked, with the gates kept from every
+  repair. The farthest standard-cell row position is 27.1 um from a spare
+  flop, against the 30 um that the plan derives from a fix's setup budget
+  (the *Ulundi-RCU plan*, section Spare cells; review rows 37 to 51). The
+  flow check holds the spares on the placed and the final DEF to the record
+  and the plan.
+* Pins: placed from ``flow/pin_table.txt``, written from release 1.3's
+  abstract, and checked against it in the layout and the abstract. The
+  hand-off LEF equals release 1.3's line for line but for its header.
+* Closing: the power recovery leaves alone the paths within 10 ps of the
+  worst, on which it had finished under its margin and been taken back
+  (record r25).
+* The release 1.3 ECO configuration, its patches and its make targets are
+  gone; its scripts stay as the functional-ECO method.
+
+Figures
+~~~~~~~
+
+From the record runs r21 (release 1.3) and r26 (release 1.4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - placed cells, with and without spares
+     - 98,942
+     - 99,352, 98,062
+   * - setup WNS at SS, func and shift
+     - +12.6 ps, +224.0 ps
+     - +13.5 ps, +224.2 ps
+   * - hold WNS at FF, func and shift
+     - +6.1 ps, +6.1 ps
+     - +6.0 ps, +6.0 ps
+   * - logic power at TT in the workload run
+     - 64.0 mW (estimate)
+     - 64.5 mW with the spares (estimate)
+   * - port register skew at SS (bar 35.7 ps)
+     - 30.9 ps
+     - 23.2 ps
+   * - static IR drop, VDD and VSS, 2.0 mW per SRAM
+     - 2.59%, 2.37% (estimate)
+     - 2.47%, 2.53% (estimate)
+   * - control mutants caught
+     - 19 of 20
+     - 19 of 20
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The placed cells without the spares (98,062) miss the release 1.2 bound
+  of 97,895 and the aim of 95,000, and are listed in the sign-off pending
+  list.
+* The spares serve small fixes on ends with about 50 ps of setup slack or
+  more; the I3 loop, synchronizers, reset flops and larger changes need a
+  base-layer change. No metal-only fix has been carried out.
+* Every chain is longer by its spare flops, so the test patterns change.
+* The limitations of release 1.3 on the views' port drivers, the
+  typical-only SRAM view and sign-off's own notes still hold.
+
 Release 1.3
 -----------
 
