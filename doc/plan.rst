@@ -526,7 +526,10 @@ Floorplan
   the SRAM inputs go at the channel mouths.
 * Ingress and descriptor pins are placed on the west edge and drain and
   release pins on the east edge, both on M4. APB, clock, reset and test pins
-  are on the north edge on M5. Pins are spread over the whole edge.
+  are on the north edge on M5. Pins are spread over the whole edge. Since
+  release 1.4 the floorplan places them from a table of release 1.3's
+  abstract (``flow/pin_table.txt``), because the chip is wired to those
+  pins and a new netlist would otherwise move them.
 
 Clocks and resets
 -----------------
@@ -1375,8 +1378,9 @@ through detailed routing and the finish stage, the flow check, the early
 sign-off, the floorplan check of the placed and of the final DEF, the scan
 shift, the four-state runs of the routed netlist and the equivalence.
 Release 1.2's CI, without the ECO, took 18.5 minutes, and the finish stage
-and the second floorplan check add about two, so CI takes about 21
-minutes.
+and the second floorplan check add about two. In fresh clones with an empty
+``HOME`` it took 20.5 minutes at commit 1d42e89 and 19.0 minutes at commit
+dd81433, each beside a layout or sign-off run.
 
 Risks
 -----
