@@ -134,6 +134,8 @@ and the closing stage took it back, as in release 1.2.
 In run 5 the closing stage leaves 11,009 buffers and 1,569 hold buffers
 (release 1.2: 10,669 and 2,634). The placed cells without the 1,290 spares
 are 98,062, 167 over the release 1.2 bound of 97,895 (run 2: 98,083).
+No run of this release aimed at that bound; the pending row carries the
+new figure.
 
 Sign-off checks on run 2
 ------------------------
