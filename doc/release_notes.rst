@@ -12,8 +12,11 @@ block is implemented again from synthesis on the frozen outline, with the
 floorplan, SRAM row and grid as released and the pins of release 1.3.
 The layout (final DEF MD5 552513bb8a3822704c58f6428591b3c6) passed the
 whole sign-off run with ``--record`` at commit dd81433 (SIGNOFF PASS, 28
-checks, record r26). Its release run from a fresh clone of commit c60ef30
-had not ended when these notes were written.
+checks, record r26). Its release run, ``make signoff
+SIGNOFF_FLAGS=--release`` as one command in a fresh clone of commit c60ef30
+with an empty build folder, rebuilt the same layout and ended in SIGNOFF
+PASS with the release bars, 29 checks, every recorded figure within 2%
+(record r27).
 
 Changes
 ~~~~~~~

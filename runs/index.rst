@@ -323,3 +323,16 @@ estimates.
      - 0
      - 99,352 with 1,290 spares (98,062 without)
      - 58.6%
+   * - *Release run of release 1.4 from a fresh clone* (r27)
+     - c60ef30 (layout of run 5 of r25, rebuilt)
+     - ``make signoff SIGNOFF_FLAGS=--release`` as one command from an
+       empty build: layout rebuilt with the same final DEF, every project
+       check, SIGNOFF PASS with the release bars, 29 checks, record 18 of
+       18; CI 13 of 13 beside it
+     - as r26
+     - 0 everywhere
+     - as r26
+     - 54 at global route
+     - 0
+     - 99,352 with 1,290 spares (98,062 without)
+     - 58.6%

@@ -14,20 +14,21 @@ stack cut to M1 to M7, at 1.4 GHz.
 
 ## Status
 
-**Release 1.4, signed off with the whole sign-off run at commit dd81433
-(record [r26](runs/r26_signoff_record.rst)): SIGNOFF PASS, 28 checks.**
+**Release 1.4, signed off with the release bars: `make signoff
+SIGNOFF_FLAGS=--release` as one command in a fresh clone of commit c60ef30
+with `build/` empty ended in SIGNOFF PASS, 29 checks, record 18 of 18
+(record [r27](runs/r27_release.rst)).**
 Release 1.4 is the block of the chip's next base-layer tape-out: the
 `ERR_FIRST` change of release 1.3 is back in `rtl/`, and 1,290 spare cells
 in 86 clusters let a fix after tape-out change metal only (see the
 *Ulundi-RCU plan*, section Spare cells). It was implemented again from
 synthesis on the frozen outline, with the floorplan, SRAM row and grid as
 released and the pins of release 1.3 from a committed table; the hand-off
-LEF equals release 1.3's. The release run, `make signoff
-SIGNOFF_FLAGS=--release` as one command in a fresh clone of commit c60ef30
-with `build/` empty, was started after record r26 and had not ended when
-this was written. `.ci/run` passes in a fresh clone of commit
-dd81433 with an empty `HOME` (13 steps in 19.0 minutes, beside the sign-off
-run of record r26).
+LEF equals release 1.3's. Its figures come from the whole sign-off run with
+`--record` at commit dd81433 (record [r26](runs/r26_signoff_record.rst),
+SIGNOFF PASS, 28 checks), and the release run rebuilt the same final DEF
+from the empty build. `.ci/run` passes in a fresh clone of commit 10f4c06
+with an empty `HOME` (13 steps in 19.6 minutes, beside the release run).
 
 ## Targets and results
 
@@ -111,8 +112,6 @@ of each release is in [doc/release_notes.rst](doc/release_notes.rst).
 
 - The placed cells without the spares, 98,062, miss the release 1.2 bound
   of 97,895 and the aim of 95,000 (`signoff/pending`).
-- The release run from a fresh clone had not ended when this was written,
-  so release 1.4 rests on the record run alone until it passes.
 - Sign-off's own notes: the rtl check proves all compare points but 5 of
   76,159 (`u_regs.dropped_q`), which rest on 20,000 random cycles; the DRC
   deck ran on 141 of the die's 703 windows; LVS traces the GDS's metal to
