@@ -98,8 +98,10 @@ module rcu_apb (
     end
   end
 
+  // A core reset after the response is registered still turns it into an error, because
+  // the core has already dropped the access.
   assign apb_pready  = pready_q & apb_rst_n;
-  assign apb_pslverr = pslverr_q & apb_rst_n;
+  assign apb_pslverr = (pslverr_q | (pready_q & ~core_rst_pclk_n)) & apb_rst_n;
 
   // REQUEST TOGGLE AND HELD ACCESS
   // The toggle follows the core reset, not presetn, so both sides agree after either reset.
@@ -110,11 +112,15 @@ module rcu_apb (
       request <= ~request;
   end
 
+  // The hold registers follow the bus while the bridge is idle, from the setup phase on,
+  // so their enable holds no reset or bus control. At an access-phase edge that an APB
+  // reset races, only the toggle can then go either way.
   reg [9:0] held_addr;
   reg       held_write;
+  wire      hold_open = ~waiting & idle;
 
   always @(posedge pclk) begin
-    if (start) begin
+    if (hold_open) begin
       held_addr  <= apb_paddr[11:2];
       held_write <= apb_pwrite;
       acc_wdata  <= apb_pwdata;
