@@ -215,11 +215,11 @@ Credits and reset at the ports
 
 The senders take ``rst_n`` as their own credit reset and hold their credit
 count at zero while it is low. After ``rst_n`` rises the block owes 8
-credits to every port. The first credit pulse is never sampled before edge
-c16, counted from the first rising edge that samples ``rst_n`` high, and the
-8 pulses follow on consecutive cycles. Every sender must be out of its
-credit reset by c12. The four cycles between cover the skew between the
-senders' reset synchronizers and the block's own.
+credits to every port. The first credit pulse is sampled at edge c18,
+counted from the first rising edge that samples ``rst_n`` high, and the 8
+pulses follow on consecutive cycles. Every sender must be out of its credit
+reset by c12. The six cycles between cover the skew between the senders'
+reset synchronizers and the block's own.
 
 Across a core reset the senders must discard every return requested before
 it, including reads still outstanding in HBM, before descriptors are loaded

@@ -263,10 +263,10 @@ cycle of ``in_credit[p]`` high, so a port gets at most one credit per cycle.
 * While ``rst_n`` is low the sender holds its credit count at zero. The
   senders take ``rst_n`` as their own credit reset.
 * After ``rst_n`` rises the block owes 8 credits to every port. The first
-  pulse is never sampled before edge c16, and the 8 pulses then follow on
-  consecutive cycles.
+  pulse is sampled at edge c18, and the 8 pulses then follow on consecutive
+  cycles.
 * Every sender must be out of its own credit reset by edge c12, so that it
-  counts every pulse from c12 on. The four cycles between c12 and c16 cover
+  counts every pulse from c12 on. The six cycles between c12 and c18 cover
   the skew between the senders' reset synchronizers and the block's own.
 
 Beat checks

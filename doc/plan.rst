@@ -275,9 +275,9 @@ per port therefore keep a port at full rate while its beats win at once, and
 the FIFO and replay queue take up the conflicts. The FIFO is 8 deep, equal to
 the credits, so it never overflows.
 
-The first credit pulse after a core reset waits until c16. The senders must
-leave their credit reset by c12, and the 4 cycles between cover the skew
-between reset synchronizers across the die.
+The first credit pulse after a core reset is sampled at c18. The senders
+must leave their credit reset by c12, and the 6 cycles between cover the
+skew between reset synchronizers across the die.
 
 Drain latency
 ~~~~~~~~~~~~~

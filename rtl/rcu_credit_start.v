@@ -6,7 +6,7 @@ module rcu_credit_start (
 );
 
   // From the first edge that samples rst_n high, the synchronizer takes two edges, this count 13,
-  // credit_enable one and the credit register one, so the first pulse leaves 16 cycles after rst_n rises.
+  // credit_enable one and the credit register one, so the first pulse is sampled at edge c18.
   localparam [3:0] START_COUNT = 4'd13;
 
   reg [3:0] count;
