@@ -117,11 +117,9 @@ check hold inside the block at FF before it relies on the models alone.
 
 ``rst_n`` (core) and ``presetn`` (APB) are active low, asserted
 asynchronously and released through synchronizers inside the block, so the
-chip may release them at any time. Each must be held low for at least
-20 ns, alone or together, in any order. For ``rst_n`` that is 28 ``clk`` and
-4 ``pclk`` cycles, more than the 3 edges of each clock (about 17 ns) that the
-APB handshake needs to clear on both sides. The *Ulundi-RCU interface*,
-section Resets, gives what each reset clears.
+chip may release them at any time, alone or together, in any order. The
+*Ulundi-RCU interface*, section Resets, gives the minimum length of each,
+what each clears and the clocks that must run meanwhile.
 
 The handshake outputs (``in_credit``, ``desc_ready``, ``release_valid``,
 ``drain_row_valid``, ``drain_row_error``, ``apb_pready``, ``apb_pslverr``)

@@ -27,6 +27,8 @@ Conventions
 * ``NUM_BANKS`` (N below) is 16. The block is also built at 8, 12 and 20, and
   every rule here holds at each of them.
 * Reserved fields are ignored on input and read as zero.
+* Either clock may run slower than nominal, in any ratio. Every rule holds,
+  and only the number of APB wait states changes.
 
 Ports
 -----
@@ -381,6 +383,8 @@ including the whole of a core reset.
   the edge that raises ``desc_ready`` and at the edge at which the loader
   samples it, because the loader still presents the descriptor just taken.
   The port therefore takes at most one descriptor every three cycles.
+* For a FREE slot, and for a refused descriptor, the loader samples
+  ``desc_ready`` exactly two edges after the descriptor is first sampled.
 * A descriptor held across a core reset is taken after the reset as a new
   one.
 
@@ -519,6 +523,8 @@ the compute tile must keep this schedule:
   cover one bank.
 * After such a run the next edge samples no request, or a request whose row
   does not cover that bank.
+
+Refused requests reserve no bank and do not count in the schedule.
 
 At N = 16 the banks of a row are its bank group R[0], so the rule reads: no
 more than 2 requests in a row to one bank group. At N = 8 every row covers
@@ -666,9 +672,17 @@ Field rules:
 * ``REPLAYS`` counts a beat only when it is offered to its bank and another
   port wins. A beat held back because the drain has reserved its bank, or
   waiting behind an older beat of its port, is not counted.
-* Events are counted a few cycles after they are seen at the ports. A
-  counter read while traffic flows may therefore miss the events of the last
-  few cycles, and reads on an idle block are exact. Events of the last few
+* Events are counted at most 6 cycles after they are seen at the ports. A
+  counter holds the event from edge n+6 for a beat sampled at edge n, from
+  m+5 for a drain request sampled at edge m, and from h+3 and r+3 for a
+  descriptor and a release whose ready or valid is sampled at edge h or r.
+* ``BEATS_WRITTEN`` and ``REPLAYS`` count an arbitration, which the ports do
+  not show, from the fourth edge after it. A beat sampled at edge n is first
+  offered at edge n+3, so a beat that meets no conflict, no reservation and
+  no older beat is counted from edge n+7. A beat that waits is counted one
+  edge later for each cycle that it waits.
+* A counter read while traffic flows may therefore miss the events of the
+  last 7 cycles, and reads on an idle block are exact. Events of the last 7
   cycles before a ``COUNTER_CLEAR`` write may be lost or counted after the
   clear.
 * Writes to read-only registers are ignored without error.
@@ -799,10 +813,12 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a synchronizer in
-its own domain. Both must be held low for at least 20 ns. For the core reset
-that is 28 ``clk`` cycles and 4 ``pclk`` cycles, which covers the 3 ``pclk``
-and 3 ``clk`` edges needed to clear both halves of the APB handshake. The
-two resets can be asserted and released in any order and can overlap.
+its own domain. Each reset must be held low for at least 20 ns, 28 ``clk``
+cycles and 4 ``pclk`` cycles, whichever is longest. That covers the 3
+``pclk`` and 3 ``clk`` edges needed to clear both halves of the APB
+handshake. The two resets can be asserted and released in any order and can
+overlap. Both clocks must run while ``rst_n`` is low. ``pclk`` may stop while
+no APB access is in flight.
 
 .. list-table::
    :header-rows: 1

@@ -191,7 +191,8 @@ A hash-mask write needs every slot FREE, so it is performed at n+3 at the
 earliest, one edge after h(R) of the last row has been latched.
 
 Event counters register their events, sum them per cycle and add the sum
-one stage later, so they trail the ports by a few cycles. The read data of
+one stage later, so they trail the ports by up to 6 cycles (*Ulundi-RCU
+interface*, section APB registers). The read data of
 a register access is registered in the core before the bridge takes it.
 
 Sizes and margins
@@ -209,7 +210,8 @@ banks are the only resource used twice. N single-port banks therefore cap the
 intake at N/2 beats per cycle with the drain at the same rate.
 
 * The intake must sustain 5 beats per cycle, so N must be at least 10. At 8
-  banks the cap is 4, which misses the target.
+  banks the cap is 4. At N = 8 the intake target is half, 2.5 beats per
+  cycle.
 * At N = 16 the cap is 8. Each bank then carries about 0.31 writes and 0.31
   reads per cycle.
 * A row read reserves one bank group of 8 banks for one arbitration cycle.
@@ -580,7 +582,7 @@ pseudo-channel per cycle at 1.4 GHz matches a 5.6 Gb/s pin rate.
   carried out with its own data.
 * The ``pclk`` copy of the core reset must stay asserted until the bridge
   has ended a held access with PSLVERR. The bridge does so at the first
-  ``pclk`` edge that sees the reset, and the minimum length below holds the
+  ``pclk`` edge that sees the reset, and the minimum reset length holds the
   copy for at least 4 ``pclk`` cycles.
 * An APB access starts at its first access-phase edge. The request passes
   two ``clk`` synchronizer flops, the core decides the access in the next
@@ -590,11 +592,10 @@ pseudo-channel per cycle at 1.4 GHz matches a 5.6 Gb/s pin rate.
   synchronizer flops and the response register every access at the
   nominal clocks takes four wait states, six ``pclk`` cycles with the setup
   phase.
-* Both resets must be held for at least 20 ns. For the core reset that is
-  28 ``clk`` and 4 ``pclk`` cycles, against the 3 ``pclk`` and 3 ``clk``
-  edges (about 17 ns) needed to clear both halves of the handshake. For
-  ``presetn`` it is 4 ``pclk`` cycles. What each reset clears is specified in
-  the *Ulundi-RCU interface*, section Resets.
+* The minimum reset length of the *Ulundi-RCU interface*, section Resets,
+  covers the 3 ``pclk`` and 3 ``clk`` edges (about 17 ns at the nominal
+  clocks) needed to clear both halves of the handshake. That section also
+  specifies what each reset clears.
 * Each SRAM clock pin gets a buffer of its own at its channel mouth,
   tapped early from the register tree. The SRAM hold time is 50 ps at every
   corner against about 22 ps of clock to output at FF, so with the 8 ps
