@@ -124,9 +124,10 @@ what each clears and the clocks that must run meanwhile.
 The handshake outputs (``in_credit``, ``desc_ready``, ``release_valid``,
 ``drain_row_valid``, ``drain_row_error``, ``apb_pready``, ``apb_pslverr``)
 fall through the asynchronous clear of a reset synchronizer, without waiting
-for a clock edge. The block's constraints do not bound that delay. A
-neighbour must take the reset as its own and not rely on these outputs
-falling before its next edge.
+for a clock edge. ``apb_pslverr`` also rises that way when ``rst_n`` falls
+while ``apb_pready`` is high. The block's constraints do not bound that
+delay. A neighbour must take the reset as its own and not rely on these
+outputs changing before its next edge.
 
 Modes
 -----

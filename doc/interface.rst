@@ -864,7 +864,10 @@ Core reset (``rst_n``):
 * An access that has not completed when ``rst_n`` falls ends with PSLVERR. A
   write racing the reset never takes effect, because every core register
   holds its reset value after it. Read data that comes with PSLVERR is
-  undefined.
+  undefined. Where ``apb_pready`` is already high, ``apb_pslverr`` rises
+  through the reset synchronizer's asynchronous clear, without waiting for a
+  clock edge. As for the core's outputs, the block's constraints do not
+  bound the delay of that path.
 
 APB reset (``presetn``):
 

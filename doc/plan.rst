@@ -579,11 +579,17 @@ pseudo-channel per cycle at 1.4 GHz matches a 5.6 Gb/s pin rate.
   acknowledge agree. The core's read-data register has no reset.
 * The bridge's address and write-data hold registers are not cleared by
   ``presetn``, so a request already crossing at an APB reset is still
-  carried out with its own data.
+  carried out with its own data. They load at every ``pclk`` edge while the
+  bridge is idle, from the setup phase on, and their enable holds no reset
+  and no bus control. An APB reset racing the first access-phase edge then
+  decides only whether the request toggle flips, and either outcome is a
+  whole access or none.
 * The ``pclk`` copy of the core reset must stay asserted until the bridge
   has ended a held access with PSLVERR. The bridge does so at the first
   ``pclk`` edge that sees the reset, and the minimum reset length holds the
-  copy for at least 4 ``pclk`` cycles.
+  copy for at least 4 ``pclk`` cycles. A response already registered when
+  the reset falls is turned into PSLVERR by that copy's asynchronous clear,
+  so the master never samples OKAY for an access that the reset undid.
 * An APB access starts at its first access-phase edge. The request passes
   two ``clk`` synchronizer flops, the core decides the access in the next
   cycle and registers the read data in the one after, and the acknowledge
