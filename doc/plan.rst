@@ -849,7 +849,9 @@ interface specification, independently of the RTL, and its runs take under
    * - ``both_resets``
      - both resets together and overlapping in either order
    * - ``reset_sweep``
-     - each reset, and both, in each cycle of an APB transfer
+     - each reset, and both, in each cycle of an APB transfer, and a core
+       reset at each 250 ps step of a read, a mask write and a clear, up to
+       past the completing edge
    * - ``registers``
      - the register map, slot fields in each state, read-only and unmapped
        accesses, and event counters carried past 256, ``DESC_REFUSED``
@@ -870,6 +872,16 @@ the kit's cell models and no timing), the SLVT share, the grid track share per
 layer, and a floorplan check (utilization, keep-outs, pin sides, macro
 orientation, chains, routing layers). The block is one flat level, so its
 timing is the flat timing and no separate run is needed.
+
+One four-state run (``apb_reset_race``) makes ``presetn``, and with it
+``apb_psel`` and ``apb_penable``, unknown at the edge that samples the first
+access-phase cycle of a read. The request toggle then stays unknown until a
+core reset, so the APB port cannot show the outcome. A probe bound into the
+bench instead checks that no register of the register unit is unknown or
+changed. It names the registers by the RTL, or by the netlist's names, from
+which ``scripts/register_probe.py`` writes it for each netlist run. Only a
+netlist shows this case, because an RTL ``if`` on an unknown condition
+takes its ``else`` branch.
 
 Mutants
 ~~~~~~~

@@ -6,6 +6,7 @@ BENCH_RTL      = $(wildcard rtl/*.v)
 BENCH_MODELS  := tb/fakeram_256x128.v tb/ICGx2_ASAP7_75t_L.v tb/INVx1_ASAP7_75t_L.v tb/AO22x1_ASAP7_75t_L.v
 BENCH_FILES   := tb/rcu_ref.sv tb/rcu_tb.sv
 BENCH_RUNS    := tests/cases/bench_runs.txt
+BENCH_PROBE   := tb/rcu_tb_registers.sv
 BENCH_LIMIT_S ?= 120
 
 .PHONY: bench bench-build bench-one bench-four-state bench-four-state-case bench-wait-case bench-mutant-case
@@ -40,10 +41,11 @@ bench-one: $(SIM_BENCH_BIN)
 comma := ,
 space := $(empty) $(empty)
 
-# Four-state runs from an unknown start, one for each reset alone and for both. A run passes
-# only when the simulator exits cleanly, its last line is BENCH PASS and no control output was
-# seen unknown.
-FOUR_STATE_RUNS := registers core_reset apb_reset both_resets
+# Four-state runs from an unknown start, one for each reset alone and for both, and one in
+# which presetn is unknown at the access-phase edge of a read. A run passes only when the
+# simulator exits cleanly, its last line is BENCH PASS and no control output was seen unknown.
+# The probe of the register unit goes in by RTL names here and by netlist names below.
+FOUR_STATE_RUNS := registers core_reset apb_reset both_resets apb_reset_race
 
 bench-four-state:
 	mkdir -p $(BENCH_DIR)
@@ -51,7 +53,7 @@ bench-four-state:
 	for test in $(FOUR_STATE_RUNS); do \
 	  log=$(BENCH_DIR)/four_state.$$test.log; \
 	  rc=0; \
-	  timeout $(BENCH_LIMIT_S) $(call SIM_FOUR_STATE,$(BENCH_RTL)) +test=$$test +period_ns=0.714 > $$log 2>&1 || rc=$$?; \
+	  timeout $(BENCH_LIMIT_S) $(call SIM_FOUR_STATE,$(BENCH_RTL) $(BENCH_PROBE)) +test=$$test +period_ns=0.714 > $$log 2>&1 || rc=$$?; \
 	  if [ $$rc -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q 'unknown control output' $$log; then \
 	    echo "pass  four-state $$test"; \
 	  else \
@@ -113,19 +115,22 @@ bench-mutant-case:
 	fi
 
 # FOUR-STATE RUNS OF THE NETLIST
-# The four runs above on the netlist that the scan check read, with the kit's
-# cell models that it gathered, from an unknown start. A run passes as on the
-# RTL. The bad case leaves the port release_valid undriven in a copy of the
+# The runs above on the netlist that the scan check read, with the kit's cell
+# models that it gathered, from an unknown start. A run passes as on the RTL.
+# The probe of the register unit is written from the netlist's register names.
+# The bad case leaves the port release_valid undriven in a copy of the
 # netlist, and must fail.
 NETLIST_FOUR_STATE_DIR = $(BUILD)/netlist_four_state
 
-# netlist_four_state FOLDER, NETLIST AND MODELS
+# netlist_four_state FOLDER, NETLIST, MODELS
 define netlist_four_state
+python3 scripts/register_probe.py --netlist $(2) --out $(abspath $(1))/registers.sv || exit 2; \
 failed=0; \
 for test in $(FOUR_STATE_RUNS); do \
   log=$(abspath $(1))/$$test.log; \
   rc=0; \
-  timeout $(BENCH_LIMIT_S) $(call SIM_FOUR_STATE_NETLIST,$(2)) +test=$$test +period_ns=0.714 > $$log 2> $$log.err || rc=$$?; \
+  timeout $(BENCH_LIMIT_S) $(call SIM_FOUR_STATE_NETLIST,$(2) $(3) $(abspath $(1))/registers.sv) \
+    +test=$$test +period_ns=0.714 > $$log 2> $$log.err || rc=$$?; \
   if [ $$rc -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q 'unknown control output' $$log; then \
     echo "pass  four-state netlist $$test"; \
   else \
@@ -140,7 +145,7 @@ netlist-four-state: scan-check
 	rm -rf $(NETLIST_FOUR_STATE_DIR)/design
 	mkdir -p $(NETLIST_FOUR_STATE_DIR)/design
 	@echo "netlist $(SCAN_NETLIST)"
-	@$(call netlist_four_state,$(NETLIST_FOUR_STATE_DIR)/design,$(abspath $(SCAN_NETLIST) $(SCAN_WORK)/models.v))
+	@$(call netlist_four_state,$(NETLIST_FOUR_STATE_DIR)/design,$(abspath $(SCAN_NETLIST)),$(abspath $(SCAN_WORK)/models.v))
 
 netlist-four-state-case: scan-check
 	rm -rf $(NETLIST_FOUR_STATE_DIR)/undriven

@@ -212,7 +212,11 @@ module rcu_tb;
   // pclk side
   int  core_p_age = 0;
   int  rst_falls = 0;
-  realtime last_rst_fall = -1.0e9;
+
+  // register unit probe, bound in by the four-state runs
+  event core_registers_visit;
+  bit   core_registers_saving = 0;
+  int   core_registers_compared = 0;
 
   initial begin
     for (int p = 0; p < PORTS; p++) begin
@@ -228,7 +232,6 @@ module rcu_tb;
 
   always @(negedge rst_n) begin
     rst_falls++;
-    last_rst_fall = $realtime;
     model.core_reset();
   end
 
@@ -732,12 +735,10 @@ module rcu_tb;
     apb_penable_q <= 1'b0;
     result.done_time = $realtime;
     apb_busy = 0;
+    // A core reset at any time before the completing edge must end the access with PSLVERR.
     if (rst_falls != falls) begin
-      // The bridge sees the fall one pclk cycle late, so an access ending within that cycle may pass.
       result.reset_hit = 1;
-      result.may_fail = 1;
-      if ($realtime - last_rst_fall > pclk_period)
-        result.must_fail = 1;
+      result.must_fail = 1;
     end
   endtask
 
@@ -757,7 +758,7 @@ module rcu_tb;
         report_error($sformatf("write to %h completed without PSLVERR during a core reset", address));
       return;
     end
-    if (result.reset_hit || (result.may_fail && result.slverr))
+    if (result.may_fail && result.slverr)
       return;
     expected_error = model.write_done(address, value, strobe, result.first_edge, result.last_edge);
     if (result.slverr != expected_error)
@@ -774,9 +775,7 @@ module rcu_tb;
 
   // A checked read. With exact set the block is idle and every field is compared.
   task automatic apb_read(input logic [11:0] address, input bit exact, output apb_result_t result);
-    logic [31:0] previous;
     logic [31:0] expected;
-    previous = model.read_value(address);
     apb_transfer(0, address, 32'h0, 4'h0, result);
     if (result.abandoned)
       return;
@@ -799,14 +798,13 @@ module rcu_tb;
     if ($isunknown(result.rdata))
       report_error($sformatf("read of %h returned unknown bits %h", address, result.rdata));
     if ({address[11:2], 2'b00} == REG_ERR_FIRST) begin
-      if (!result.reset_hit)
-        model.first_read(result.rdata, result.first_edge, result.last_edge);
+      model.first_read(result.rdata, result.first_edge, result.last_edge);
       return;
     end
     expected = model.read_value(address);
     if ({address[11:2], 2'b00} == REG_REPLAYS && !model.replays_known)
       exact = 0;
-    if (exact && result.rdata !== expected && !(result.reset_hit && result.rdata === previous))
+    if (exact && result.rdata !== expected)
       report_error($sformatf("read of %h returned %h, expected %h", address, result.rdata, expected));
   endtask
 
@@ -983,6 +981,7 @@ module rcu_tb;
       "apb_reset":   test_apb_reset();
       "both_resets": test_both_resets();
       "reset_sweep": test_reset_sweep();
+      "apb_reset_race": test_apb_reset_race();
       "registers":   test_registers();
       "random":      test_random();
       "drain_schedule": test_drain_schedule();

@@ -940,7 +940,7 @@
   endtask
 
   // Credit errors need a sender without credits, which every sender is from the end of a core
-  // reset until the first pulses at c16.
+  // reset until the first pulse at c18.
   task automatic first_error_credits();
     for (int round = 0; round < PORTS + 3; round++) begin
       pulse_core_reset();
@@ -1557,6 +1557,60 @@
     end
   endtask
 
+  // APB RESET AGAINST THE ACCESS PHASE
+  // presetn, and with it apb_psel and apb_penable, is unknown at the edge that samples the first
+  // access-phase cycle of a read after a COUNTER_CLEAR write. No register of the register unit may
+  // then be unknown or changed. The request toggle stays unknown until a core reset, so the probe
+  // checks this rather than the APB port.
+  localparam int CORE_REGISTERS = 67;      // of rcu_regs, without its read snapshot
+
+  task automatic visit_core_registers(bit saving);
+    core_registers_saving = saving;
+    core_registers_compared = 0;
+    -> core_registers_visit;
+    core_wait(1);
+  endtask
+
+  task automatic test_apb_reset_race();
+    apb_result_t result;
+    wait_core_up();
+    auto_drain = 1;
+    set_hash_mask(10'h2B6);
+    load(0, 1, 0, 16);
+    wait_until_idle();
+    apb_write_simple(REG_COUNTER_CLEAR, 32'h1);
+
+    // events after the clear, so that a repeated clear shows
+    load(1, 1, 32, 16);
+    push_special(5, 10, 0, KIND_STALE);
+    wait_until_idle();
+    visit_core_registers(1);
+
+    fork
+      apb_transfer(0, REG_BEATS_WRITTEN, 32'h0, 4'h0, result);
+      begin
+        @(apb_setup_driven);
+        @(posedge pclk);
+        #(pclk_period - 0.03);
+        presetn = 1'bx;
+        #0.06;
+        presetn = 1'b0;
+        #20.0;
+        presetn = 1'b1;
+      end
+    join
+    if (!result.abandoned)
+      report_error("read against the APB reset was not abandoned");
+    core_wait(20);
+    visit_core_registers(0);
+    if (core_registers_compared != CORE_REGISTERS)
+      report_error($sformatf("%0d registers of the register unit compared, %0d expected", core_registers_compared,
+                             CORE_REGISTERS));
+
+    // Only a core reset clears the request toggle.
+    pulse_core_reset();
+  endtask
+
   // BOTH RESETS
   task automatic test_both_resets();
     apb_result_t result;
@@ -1716,6 +1770,7 @@
       end
 
     first_error_reset_sweep();
+    access_core_reset_sweep();
   endtask
 
   // An ERR_FIRST clear against each reset in each cycle of the transfer. The drain error before
@@ -1750,6 +1805,48 @@
         if (kind != 1 && model.first_value() !== 32'd0)
           report_error($sformatf("model keeps ERR_FIRST %h over a core reset", model.first_value()));
       end
+  endtask
+
+  // A core reset falls at each 250 ps step from the setup edge to past the completing edge of a
+  // read, a HASH_MASK write and a clear. The access must end with PSLVERR when the fall comes
+  // before its completing edge, and the mask must read 0 after the reset.
+  localparam int CUT_STEPS = 112;
+
+  task automatic access_core_reset_sweep();
+    apb_result_t result;
+    logic [11:0] clears [3] = '{REG_COUNTER_CLEAR, REG_ERR_STATUS, REG_ERR_FIRST};
+    int cut [3];
+    int whole [3];
+    cut = '{0, 0, 0};
+    whole = '{0, 0, 0};
+    for (int step = 0; step < CUT_STEPS; step++)
+      for (int kind = 0; kind < 3; kind++) begin
+        fork
+          case (kind)
+            0: apb_read(step % 2 == 0 ? REG_ID : REG_BEATS_WRITTEN, 1, result);
+            1: apb_write(REG_HASH_MASK, 32'h0000_0155, 4'hF, result);
+            default: apb_write(clears[step % 3], 32'h0000_00FF, 4'hF, result);
+          endcase
+          begin
+            @(apb_setup_driven);
+            @(posedge pclk);
+            #(0.125 + 0.25 * step);
+            rst_n = 1'b0;
+            #20.0;
+            rst_n = 1'b1;
+          end
+        join
+        if (result.reset_hit)
+          cut[kind]++;
+        else
+          whole[kind]++;
+        if (kind == 1)
+          apb_check(REG_HASH_MASK);
+      end
+    for (int kind = 0; kind < 3; kind++)
+      if (cut[kind] == 0 || whole[kind] == 0)
+        report_error($sformatf("core reset sweep of access kind %0d: %0d cut, %0d complete before the fall", kind,
+                               cut[kind], whole[kind]));
   endtask
 
   // REGISTER MAP

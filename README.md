@@ -146,7 +146,7 @@ SIGNOFF PASS signs the block off.
 | `make ci` | the test command: lock, design, bench, mutants and coverage through the sign-off command, the `ERR_FIRST` proof, the checks' bad cases, then the flow at full size to GDS with the flow check, the early sign-off, the floorplan check of the placed and final DEF, the scan shift, the four-state runs of the routed netlist and the equivalence |
 | `make test` | lock, design, bench, mutants and coverage only |
 | `make bench` | the thirteen bench runs in the simulator |
-| `make bench-four-state`, `make netlist-four-state` | the four-state runs from an unknown start (registers and each reset) on the RTL and on the routed netlist with the kit's cell models, each with a bad case that must fail (`-case`) |
+| `make bench-four-state`, `make netlist-four-state` | the four-state runs from an unknown start (registers, each reset, and an APB reset against the access phase of a read) on the RTL and on the routed netlist with the kit's cell models, each with a bad case that must fail (`-case`) |
 | `make model`, `make model-witness` | the two protocol models, and the copy that must reach a grant of FIFO 1 (outside CI) |
 | `make mutant-proof`, `make err-first-proof` | the proof that survivor 109 changes no output (outside CI, about 10 minutes), and the proof of the `ERR_FIRST` clear rule on the register unit |
 | `make tech` | the seven-layer technology derived from the installed kit |
