@@ -41,7 +41,7 @@ early:
 # The layout is made first, in a make of its own, since the scan check picks
 # its netlist from the stages that exist when make reads its files.
 SIGNOFF_LAYOUTS := route final
-SIGNOFF_PREREQUISITES := handoff checks scan-check bench bench-four-state bench-four-state-case \
+SIGNOFF_PREREQUISITES := handoff checks flow-check flow-check-bad scan-check bench bench-four-state bench-four-state-case \
     bench-wait-case bench-mutant-case mutant-proof err-first-proof netlist-four-state netlist-four-state-case
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
@@ -50,7 +50,7 @@ signoff:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one run shows every miss.
-CI_STEPS := test err-first-proof check-cases views-check-bad route flow-check early check-floorplan check-floorplan-final scan-check \
+CI_STEPS := test err-first-proof check-cases views-check-bad route flow-check flow-check-bad early check-floorplan check-floorplan-final scan-check \
     netlist-four-state netlist-four-state-case equiv
 
 .PHONY: ci

@@ -167,6 +167,9 @@ if {[file exists $reports/check_drc.rpt]} {
     close $file
 }
 dict set figures flow_router_drc $markers
+if {$markers > 0 && "flow_router_drc" ni $pending} {
+    fail "router DRC: $markers markers and signoff/pending does not list flow_router_drc"
+}
 
 # SLACK
 # Setup and hold at both corners on the kit's extraction.

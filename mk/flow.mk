@@ -145,6 +145,30 @@ flow-check: $(closing_STAMP)
 	status=$$?; cat $(FLOW_RUN)/check/check.rpt 2>/dev/null || tail -20 $(FLOW_RUN)/check/check.log; \
 	test $$status -eq 0 && grep -qx "FLOW CHECK PASS" $(FLOW_RUN)/check/check.rpt
 
+# The flow check must fail on a copy of the routed block with obstructions
+# over the wires of one cell, which the router's checker marks. The target
+# passes when the check fails on those markers.
+FLOW_CHECK_BAD = $(FLOW_RUN)/check_bad
+
+.PHONY: flow-check-bad
+flow-check-bad: $(closing_STAMP)
+	rm -rf $(FLOW_CHECK_BAD)
+	mkdir -p $(FLOW_CHECK_BAD)
+	CASE_IN=$(abspath $(closing_DB)) CASE_OUT=$(abspath $(FLOW_CHECK_BAD))/$(FLOW_TOP).odb \
+	    timeout $(STAGE_TIMEOUT) $(LAYOUT_RUN) scripts/router_drc_case.tcl > $(FLOW_CHECK_BAD)/case.log 2>&1 \
+	    || { tail -20 $(FLOW_CHECK_BAD)/case.log; exit 2; }
+	ln -s $(abspath $(basename $(closing_DB))).spef $(FLOW_CHECK_BAD)/$(FLOW_TOP).spef
+	@rc=0; $(FLOW_ENV) FLOW_IN=$(abspath $(FLOW_CHECK_BAD))/$(FLOW_TOP).odb FLOW_PENDING=$(abspath signoff/pending) \
+	    FLOW_REPORTS=$(abspath $(FLOW_CHECK_BAD))/reports \
+	    timeout $(STAGE_TIMEOUT) $(LAYOUT_RUN) flow/check.tcl > $(FLOW_CHECK_BAD)/check.log 2>&1 || rc=$$?; \
+	if [ $$rc -eq 1 ] && grep -q '^FAIL router DRC' $(FLOW_CHECK_BAD)/reports/check.rpt \
+	   && grep -qx 'FLOW CHECK FAIL' $(FLOW_CHECK_BAD)/reports/check.rpt; then \
+	  echo "flow check failed on its bad case: $$(grep -m1 '^FAIL router DRC' $(FLOW_CHECK_BAD)/reports/check.rpt)"; \
+	else \
+	  echo "flow check missed the router DRC markers of its bad case (exit $$rc)"; \
+	  grep -E '^(flow_router_drc|FAIL|FLOW CHECK)' $(FLOW_CHECK_BAD)/reports/check.rpt 2>/dev/null; exit 1; \
+	fi
+
 # SPARE ROUTING COST
 # The clock tree stage's database routed globally with and without the
 # spares, for the plan's routing bound.
