@@ -28,8 +28,10 @@ proc recovery_hold_cells {guard} {
     foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
             -slack_max [expr {$worst + $guard}]] {
         foreach point [get_property $path_end points] {
+            # The point at a port gives the top cell, which has no instance to hold.
             foreach cell [get_cells -quiet -of_objects [get_property $point pin]] {
-                if {![[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+                set inst [sta::sta_to_db_inst $cell]
+                if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
                     dict set cells [get_full_name $cell] $cell
                 }
             }
