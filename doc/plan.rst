@@ -886,9 +886,10 @@ takes its ``else`` branch.
 Mutants
 ~~~~~~~
 
-The sign-off mutants check left two survivors of the bench. We answer one
-with a test and prove the other equal to the design, and the RTL stays as it
-is for both.
+The sign-off mutants check left three survivors of the bench. We answer two
+with a test and prove the third equal to the design, and the RTL stays as it
+is for each. Survivor numbers are those of the run that found them, and they
+shift with the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -905,6 +906,10 @@ is for both.
      - the term ``increment != 4'd0`` of ``counting`` stuck at 1 for slot 9,
        in ``rcu_complete``
      - proved equal by ``make mutant-proof``
+   * - 100 (control)
+     - ``hold_open`` stuck at 1 as the load condition of the bridge's hold
+       registers, in ``rcu_apb``
+     - killed by the ``apb_reset`` run
 
 Survivor 0 adds one to bits 15:8 of the stored upper-byte copy at every carry
 out of the low byte, so it shows only once ``DESC_REFUSED`` passes 255. No run
@@ -919,6 +924,14 @@ zero increment needs a remaining count of zero while the slot is ARMED past
 its arm cycle. That never happens, because the count loaded is 1 to 128 and
 the slot leaves ARMED at the same edge at which its remaining count reaches
 zero.
+
+Survivor 100 lets the bridge's hold registers follow the bus while a request
+crosses. At the nominal clocks the core takes the held values before the
+next ``pclk`` edge, so no run saw it. The ``apb_reset`` run now slows ``clk``
+to 29 times its period, abandons a ``HASH_MASK`` write by an APB reset at
+four points of its crossing and drives other addresses and data while
+``presetn`` is low. With the mutant the core writes the data driven during
+the reset.
 
 ``make mutant-proof`` applies the patch of the mutant to a copy of the RTL in
 the build folder, builds a miter of the two with Yosys

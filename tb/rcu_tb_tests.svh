@@ -1488,9 +1488,77 @@
         end
       join
     end
+    abandoned_write_slow_core();
     set_hash_mask(10'h000);
 
     first_error_apb_reset();
+  endtask
+
+  // WRITE ABANDONED ON A SLOW CORE CLOCK
+  // With clk 29 times slower than nominal, the request of a HASH_MASK write is still crossing when
+  // presetn falls, within four pclk cycles of the access-phase edge. The master then drives another
+  // write on the bus until presetn rises. The mask must end old or new, and no register may take
+  // the write driven in reset. The slow period is an odd multiple of the nominal one, so every
+  // rising clk edge falls where the nominal clock has one, and the switches add no clk edge that
+  // meets a pclk edge.
+  task automatic abandoned_write_slow_core();
+    logic [11:0] reset_address [4] = '{REG_HASH_MASK, REG_COUNTER_CLEAR, REG_ERR_STATUS, REG_ERR_FIRST};
+    logic [31:0] reset_data;
+    apb_result_t result;
+    apb_result_t second;
+    real nominal_period;
+    int nominal_waits;
+    logic [9:0] old_mask;
+    logic [9:0] new_mask;
+    logic [31:0] mask;
+
+    // error and counts for the writes in reset to clear
+    push_special(2, 10, 0, KIND_STALE);
+    wait_until_idle();
+    if (model.read_value(REG_SLOT_BUSY) != 0)
+      report_error("a slot is busy before the abandoned HASH_MASK writes");
+
+    nominal_period = clk_period;
+    nominal_waits = apb_waits_max;
+    for (int round = 0; round < 4; round++) begin
+      clk_period = 29.0 * nominal_period;
+      old_mask = model.hash_mask;
+      new_mask = old_mask ^ 10'h155;
+      reset_data = round == 0 ? {22'h3FFFFF, old_mask ^ 10'h2AA} : 32'hFFFFFFFF;
+      fork
+        apb_transfer(1, REG_HASH_MASK, {22'd0, new_mask}, 4'b0011, result);
+        begin
+          @(apb_setup_driven);
+          repeat (2 + round) @(posedge pclk);
+          #1.0;
+          presetn = 1'b0;
+          apb_pwrite = 1'b1;
+          apb_paddr  = reset_address[round];
+          apb_pwdata = reset_data;
+          apb_pstrb  = 4'b1101;
+          #(30.0 * clk_period);
+          presetn = 1'b1;
+        end
+      join
+      if (!result.abandoned || result.first_edge == 0)
+        report_error($sformatf("HASH_MASK write not abandoned in its access phase (round %0d)", round));
+
+      // first access after the reset
+      apb_transfer(0, REG_HASH_MASK, 32'h0, 4'h0, second);
+      mask = second.rdata;
+      if (second.slverr || (mask[9:0] !== old_mask && mask[9:0] !== new_mask) || mask[31:10] !== 22'd0)
+        report_error($sformatf("mask %h after a write of %h over %h abandoned while %h was driven to %h",
+                               mask, new_mask, old_mask, reset_data, reset_address[round]));
+      model.hash_mask = mask[9:0];
+
+      clk_period = nominal_period;
+      apb_check(REG_HASH_MASK);
+      check_idle_registers();
+    end
+
+    // The wait figure is kept for the nominal clocks.
+    apb_waits_max = nominal_waits;
+    clear_errors();
   endtask
 
   // An APB reset alone keeps ERR_FIRST, and the core goes on capturing while the APB side is in
