@@ -20,12 +20,12 @@ report_stage closing_start
 
 # The recovery is taken back whole when one end finishes under its margin,
 # and the ends that start nearest the worst finish nearest it. The cells of
-# the paths into the ends within the guard of the worst slack are therefore
-# held out of the recovery.
-proc recovery_hold_cells {guard} {
+# the worst few paths into each end within the guard of the worst slack are
+# therefore held out of the recovery.
+proc recovery_hold_cells {guard paths} {
     set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
     set cells {}
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count $paths \
             -slack_max [expr {$worst + $guard}]] {
         foreach point [get_property $path_end points] {
             # The point at a port gives the top cell, which has no instance to hold.
@@ -54,11 +54,21 @@ for {set pass 1} {$pass <= $closing_passes} {incr pass} {
     }
     remove_fillers
     global_route -start_incremental
+    # A recovery that is taken back leaves the area as it was, and the next
+    # guard holds more.
     if {$pass == 1} {
-        set held [recovery_hold_cells $closing_recovery_guard]
-        set_dont_touch $held
-        repair_timing -recover_power $closing_power_recovery -setup_margin $closing_recovery_margin
-        unset_dont_touch $held
+        foreach guard $closing_recovery_guards {
+            set area [rsz::design_area]
+            set held [recovery_hold_cells $guard $closing_recovery_paths]
+            set_dont_touch $held
+            repair_timing -recover_power $closing_power_recovery -setup_margin $closing_recovery_margin
+            unset_dont_touch $held
+            if {[rsz::design_area] < $area} {
+                puts "power recovery kept with a guard of $guard ps"
+                break
+            }
+            puts "power recovery taken back with a guard of $guard ps"
+        }
     }
     repair_timing -setup -setup_margin $closing_setup_margin
     unset_dont_use $hold_cells

@@ -180,11 +180,14 @@ set closing_rules $platform_dir/rcx_patterns.rules
 set closing_setup_margin 11
 set closing_hold_margin 6
 # The power recovery is taken back whole where it ends under its own margin,
-# so it stops a picosecond above the setup margin, and it leaves alone the
-# paths into the ends within 10 ps of the worst, where it ended 0.7 to
-# 0.9 ps under its margin (record r25). Its routes cost about 7 ps of setup
-# (record r16), which the second pass repairs.
+# so it stops a picosecond above the setup margin. It leaves alone the ten
+# worst paths into each end within 20 ps of the worst, and within 35 ps if
+# that recovery is taken back. Holding only the worst path into each end
+# within 10 ps, it had taken an end from 56.2 to 9.9 ps, and within 35 ps a
+# side path into a held end to 11.5 ps (record r28). Its routes cost about
+# 7 ps of setup (record r16), which the second pass repairs.
 set closing_power_recovery 100
 set closing_recovery_margin 12
-set closing_recovery_guard 10
+set closing_recovery_guards {20 35}
+set closing_recovery_paths 10
 set closing_passes 2
