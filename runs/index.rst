@@ -336,3 +336,25 @@ estimates.
      - 0
      - 99,352 with 1,290 spares (98,062 without)
      - 58.6%
+   * - *Release 1.5 layout: the bridge repair* (r28, run 3)
+     - 8975293
+     - final, with closing trials of the power recovery's held paths
+     - closing +11.4 (kit's extraction)
+     - 0
+     - +6.2 (FF, closing)
+     - 35 at global route
+     - 0
+     - 100,341 with 1,290 spares (99,051 without)
+     - 58.7%
+   * - *Whole sign-off run of release 1.5* (r29)
+     - 8975293 (layout of run 3 of r28)
+     - sign-off (whole, ``--record``), SIGNOFF PASS, 28 checks; every
+       project check of ``make signoff``, the flow check and its bad case
+       among them
+     - func +12.0/+113.7/+164.8; shift +240.4/+384.2/+461.0 (SS/TT/FF)
+     - 0 everywhere
+     - func +15.8/+10.8/+6.0; shift +15.8/+10.8/+6.0 (SS/TT/FF)
+     - 35 at global route
+     - 0
+     - 100,341 with 1,290 spares (99,051 without)
+     - 58.7%

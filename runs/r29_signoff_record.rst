@@ -8,9 +8,8 @@ layout was already built, so the target went on to the project's checks,
 the flow check and its bad case among them, and then ran ``signoff run
 signoff/rcu.toml -j 6 --record``. The whole target took 3 hours 42
 minutes, of which the sign-off call took 2 hours 56 minutes. The
-exceptions audit of each mode ran alone for its last 2 hours 20 minutes
-(release 1.4: about 68 minutes), and ``.ci/run`` shared the machine for the
-first 37 minutes. The commits made while it ran change documents and runs/
+exceptions audit of each mode took 2 hours 28 minutes (release 1.4: about
+68 minutes), and ``.ci/run`` shared the machine for the first 37 minutes. The commits made while it ran change documents and runs/
 only, which the sign-off command does not read.
 
 ::
