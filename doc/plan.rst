@@ -844,8 +844,9 @@ interface specification, independently of the RTL, and its runs take under
        reused after it, a mask write just before it, the release queue cut
        by it, and the first access after it
    * - ``apb_reset``
-     - APB reset alone in mid-access, abandoned writes, and the first access
-       after it
+     - APB reset alone in mid-access, abandoned writes, also with ``clk``
+       slowed 29 times and other values on the bus during the reset, and the
+       first access after it
    * - ``both_resets``
      - both resets together and overlapping in either order
    * - ``reset_sweep``

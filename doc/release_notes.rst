@@ -1,6 +1,103 @@
 Ulundi-RCU release notes
 ========================
 
+Release 1.5
+-----------
+
+Release 1.5 repairs two faults of the APB bridge around resets and restores
+the flow check's test of the router's DRC markers. The bridge's RTL changed,
+so the block was implemented again from synthesis on the frozen outline
+with release 1.4's floorplan, pins and spare pattern (record r28). The
+layout (final DEF MD5 36fc31cf01d3efcc7509a4631b3b01bb) passed the whole
+sign-off run with ``--record`` at commit 8975293 (SIGNOFF PASS, 28
+checks, record r29). No release run with ``--release`` was made for it; the
+release bars were compared by hand with that run's figures.
+
+Changes
+~~~~~~~
+
+* APB bridge, core reset: a core reset that falls after the response is
+  registered, in the last ``pclk`` cycle of an access, now turns it into
+  PSLVERR through the asynchronous clear of the bridge's copy of the core
+  reset. Before, 20 of the 112 fall positions of a sweep over an access
+  ended OKAY although the reset had undone the access.
+* APB bridge, APB reset: the hold registers for address, write flag, write
+  data and strobes load at every ``pclk`` edge while the bridge is idle,
+  from the setup phase on. An APB reset racing the first access-phase edge
+  can then decide only whether the request toggle flips, so the core
+  performs the access whole or not at all, never the previous access or a
+  mix of both.
+* Bench: ``reset_sweep`` drops ``rst_n`` at every 250 ps step of a read, a
+  ``HASH_MASK`` write and each clear, and the master expects PSLVERR for
+  every access cut before its completing edge. The four-state run
+  ``apb_reset_race`` makes ``presetn`` unknown at the access-phase edge of a
+  read and checks that no register of the register unit is unknown or
+  changed, on the RTL and on the routed netlist. ``apb_reset`` abandons a
+  write with ``clk`` slowed 29 times, which kills the mutant that lets the
+  hold registers follow the bus during a crossing. The first two failed on
+  the old bridge, and the third on that mutant.
+* Flow check: it fails on router DRC markers that ``signoff/pending`` does
+  not list, and ``make flow-check-bad`` shows it failing on a copy of the
+  routed block with obstructions over one cell's wires. Both run in CI and
+  in ``make signoff``.
+* Closing: the power recovery holds the ten worst paths into each end
+  within 20 ps of the worst setup slack, and within 35 ps if it is taken
+  back. Holding one path an end within 10 ps, as in release 1.4, it was
+  taken back on the new netlist and left 66.5 mW of logic power.
+* Interface: the first credit pulse after a core reset is sampled at c18;
+  either clock may run slower in any ratio; each reset lasts at least
+  20 ns, 28 ``clk`` and 4 ``pclk`` cycles; both clocks run during a core
+  reset; refused drain requests reserve nothing; a descriptor for a FREE
+  slot or a refused one completes two edges after it is first sampled; and
+  the event counters trail the ports by at most 6 cycles, the arbitration
+  counters by 4 edges from the arbitration.
+
+Figures
+~~~~~~~
+
+From the record runs r26 (release 1.4) and r29 (release 1.5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - placed cells, with and without spares
+     - 99,352, 98,062
+     - 100,341, 99,051
+   * - setup WNS at SS, func and shift
+     - +13.5 ps, +224.2 ps
+     - +12.0 ps, +240.4 ps
+   * - hold WNS at FF, func and shift
+     - +6.0 ps, +6.0 ps
+     - +6.0 ps, +6.0 ps
+   * - logic power at TT in the workload run
+     - 64.5 mW with the spares (estimate)
+     - 65.0 mW with the spares (estimate)
+   * - port register skew at SS (bar 35.7 ps)
+     - 23.2 ps
+     - 35.3 ps
+   * - static IR drop, VDD and VSS, 2.0 mW per SRAM
+     - 2.47%, 2.53% (estimate)
+     - 2.51%, 2.38% (estimate)
+   * - control mutants caught
+     - 19 of 20
+     - 19 of 20
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The placed cells without the spares (99,051) miss the release 1.2 bound
+  of 97,895 and the aim of 95,000, and are listed in the sign-off pending
+  list.
+* ``apb_pslverr`` can now rise through a reset synchronizer's asynchronous
+  clear, a path that the block's constraints do not bound, like the falls
+  of the other handshake outputs.
+* The port register skew at SS is 0.4 ps under its bar.
+* The limitations of release 1.4 on the spares, the views' port drivers,
+  the typical-only SRAM view and sign-off's own notes still hold.
+
 Release 1.4
 -----------
 
