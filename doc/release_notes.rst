@@ -10,8 +10,12 @@ so the block was implemented again from synthesis on the frozen outline
 with release 1.4's floorplan, pins and spare pattern (record r28). The
 layout (final DEF MD5 36fc31cf01d3efcc7509a4631b3b01bb) passed the whole
 sign-off run with ``--record`` at commit 8975293 (SIGNOFF PASS, 28
-checks, record r29). No release run with ``--release`` was made for it; the
-release bars were compared by hand with that run's figures.
+checks, record r29). Its release run, ``make signoff
+SIGNOFF_FLAGS=--release`` as one command in a fresh clone of commit fb1c784
+with an empty build folder, rebuilt the same layout and ended in SIGNOFF
+PASS with the release bars, 29 checks, every recorded figure within 2%
+(record r30). The project's release targets for setup, hold and logic
+power are compared by hand with these runs' figures.
 
 Changes
 ~~~~~~~

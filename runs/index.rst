@@ -358,3 +358,16 @@ estimates.
      - 0
      - 100,341 with 1,290 spares (99,051 without)
      - 58.7%
+   * - *Release run of release 1.5 from a fresh clone* (r30)
+     - fb1c784 (layout of run 3 of r28, rebuilt)
+     - ``make signoff SIGNOFF_FLAGS=--release`` as one command from an
+       empty build: layout rebuilt with the same final DEF, every project
+       check, SIGNOFF PASS with the release bars, 29 checks, record 18 of
+       18
+     - as r29
+     - 0 everywhere
+     - as r29
+     - 35 at global route
+     - 0
+     - 100,341 with 1,290 spares (99,051 without)
+     - 58.7%

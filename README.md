@@ -14,13 +14,10 @@ stack cut to M1 to M7, at 1.4 GHz.
 
 ## Status
 
-**Release 1.5, signed off by the whole sign-off run: `make signoff
-SIGNOFF_FLAGS=--record` at commit 8975293 ended in SIGNOFF PASS, 28 checks
-(record [r29](runs/r29_signoff_record.rst)). Its release run, `make signoff
-SIGNOFF_FLAGS=--release` as one command in a fresh clone with `build/`
-empty, has not been made, so release 1.5 is not yet signed off with the
-release bars; release 1.4 (commit c60ef30, record r27) is the last release
-that was.**
+**Release 1.5, signed off with the release bars: `make signoff
+SIGNOFF_FLAGS=--release` as one command in a fresh clone of commit fb1c784
+with `build/` empty ended in SIGNOFF PASS, 29 checks, record 18 of 18
+(record [r30](runs/r30_release.rst)).**
 Release 1.5 mends two faults of the APB bridge around resets: an access cut
 by a core reset in its last `pclk` cycle now ends with PSLVERR, and an APB
 reset racing the first access-phase edge can no longer make the core
@@ -29,16 +26,22 @@ DRC markers that `signoff/pending` does not list. The block was implemented
 again from synthesis on the frozen outline with release 1.4's floorplan,
 pins and spare pattern (record [r28](runs/r28_release15_layout.rst)), and
 the power recovery of the closing stage now holds the ten worst paths into
-each end near the worst slack. `.ci/run` passes in a fresh clone of commit
-8975293 with an empty `HOME` (14 steps in 37.4 minutes, beside the sign-off
-run), and its closing stage wrote the same DEF.
+each end near the worst slack. Its figures come from the whole sign-off run
+with `--record` at commit 8975293 (record
+[r29](runs/r29_signoff_record.rst), SIGNOFF PASS, 28 checks), and the
+release run rebuilt the same final DEF from the empty build with the same
+figures, but for the sign-off's RTL simulation time. `.ci/run` passes in a fresh clone of commit 8975293 with an empty
+`HOME` (14 steps in 37.4 minutes, beside the sign-off run), and its closing
+stage wrote the same DEF; the commits since change only `doc/`, `runs/`,
+the README and the text of the pending row.
 
 ## Targets and results
 
 Every figure below comes from the release 1.5 layout (final DEF MD5
 36fc31cf01d3efcc7509a4631b3b01bb) judged by the whole sign-off run with
 `--record` at commit 8975293 (record r29), unless its source says
-otherwise. Figures on paths through an SRAM rest on the typical-only view
+otherwise; the release run at commit fb1c784 (record r30) gave the same
+figures. Figures on paths through an SRAM rest on the typical-only view
 of `fakeram_256x128` and are estimates, and so are power and IR drop, which
 take the SRAM power as 2.0 mW a macro.
 
@@ -113,9 +116,9 @@ of each release is in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Open points
 
-- The release run of release 1.5 (`make signoff SIGNOFF_FLAGS=--release`
-  in a fresh clone from an empty build) has not been made. The release bars
-  were compared by hand with the figures of record r29.
+- The project's release targets (setup +9.6 ps, FF hold +4.7 ps, logic
+  power 66 mW) are not checks of the sign-off command: they are compared by
+  hand with the figures of records r29 and r30.
 - The port register skew at SS, 35.3 ps, is 0.4 ps under its bar of
   35.7 ps (release 1.4: 23.2 ps), at `u_drain.req_row[2]`.
 - The placed cells without the spares, 99,051, miss the release 1.2 bound
