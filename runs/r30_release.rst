@@ -84,13 +84,18 @@ and its bad case (99 router markers, FLOW CHECK FAIL), the scan shift
 RTL and the routed netlist with their bad cases, the proof of survivor 110
 (induction PASS) and of the ``ERR_FIRST`` clear rule.
 
+CI
+--
+
+``.ci/run`` passed in a fresh clone of commit ef1beca (this record's first
+commit) with an empty ``HOME`` and an empty build folder: 14 of 14 steps in
+35.7 minutes, after the release run, and its closing stage wrote the same
+final DEF (MD5 36fc31cf01d3efcc7509a4631b3b01bb).
+
 Not checked here
 ----------------
 
-The commits after fb1c784 change documents and runs/ only. ``.ci/run`` was
-not run again for this record: it passed 14 of 14 in a fresh clone of
-commit 8975293 (record r29), and the commits from there to fb1c784 change
-only doc/, runs/, the README and the text of the pending row. No flat
+The commits after fb1c784 change documents and runs/ only. No flat
 chip-level hold run was made, and figures through an SRAM, power and drop
 rest on the typical-only SRAM view and are estimates. The project's own
 release targets (setup +9.6 ps, FF hold +4.7 ps, logic power 66 mW) are

@@ -30,10 +30,9 @@ each end near the worst slack. Its figures come from the whole sign-off run
 with `--record` at commit 8975293 (record
 [r29](runs/r29_signoff_record.rst), SIGNOFF PASS, 28 checks), and the
 release run rebuilt the same final DEF from the empty build with the same
-figures, but for the sign-off's RTL simulation time. `.ci/run` passes in a fresh clone of commit 8975293 with an empty
-`HOME` (14 steps in 37.4 minutes, beside the sign-off run), and its closing
-stage wrote the same DEF; the commits since change only `doc/`, `runs/`,
-the README and the text of the pending row.
+figures, but for the sign-off's RTL simulation time. `.ci/run` passes in a
+fresh clone of commit ef1beca with an empty `HOME` (14 steps in 35.7
+minutes), and its closing stage wrote the same DEF.
 
 ## Targets and results
 
