@@ -112,12 +112,16 @@ module rcu_apb (
       request <= ~request;
   end
 
-  // The hold registers follow the bus while the bridge is idle, from the setup phase on,
-  // so their enable holds no reset or bus control. At an access-phase edge that an APB
-  // reset races, only the toggle can then go either way.
+  // The hold registers follow the bus while the bridge is idle and close at the edge that
+  // samples a setup phase. A master in reset can change the bus at the next edge, where the
+  // toggle flips, so that edge must load nothing. Their enable comes from flops alone.
+  reg       setup_seen;
   reg [9:0] held_addr;
   reg       held_write;
-  wire      hold_open = ~waiting & idle;
+  wire      hold_open = ~waiting & idle & ~setup_seen;
+
+  always @(posedge pclk)
+    setup_seen <= apb_psel & ~apb_penable;
 
   always @(posedge pclk) begin
     if (hold_open) begin
