@@ -383,8 +383,11 @@ including the whole of a core reset.
   the edge that raises ``desc_ready`` and at the edge at which the loader
   samples it, because the loader still presents the descriptor just taken.
   The port therefore takes at most one descriptor every three cycles.
-* For a FREE slot, and for a refused descriptor, the loader samples
-  ``desc_ready`` exactly two edges after the descriptor is first sampled.
+* For a refused descriptor, the loader samples ``desc_ready`` exactly two
+  edges after the descriptor is first sampled. For a slot that is FREE when
+  the descriptor is first sampled, it does so two edges after that or at
+  edge n+4 after the slot's last drain request at edge n, whichever is
+  later.
 * A descriptor held across a core reset is taken after the reset as a new
   one.
 

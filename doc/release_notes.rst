@@ -51,8 +51,9 @@ Changes
 * Interface: the first credit pulse after a core reset is sampled at c18;
   either clock may run slower in any ratio; each reset lasts at least
   20 ns, 28 ``clk`` and 4 ``pclk`` cycles; both clocks run during a core
-  reset; refused drain requests reserve nothing; a descriptor for a FREE
-  slot or a refused one completes two edges after it is first sampled; and
+  reset; refused drain requests reserve nothing; a refused descriptor
+  completes two edges after it is first sampled, and one for a FREE slot
+  as the interface's Handshake section gives; and
   the event counters trail the ports by at most 6 cycles, the arbitration
   counters by 4 edges from the arbitration.
 
