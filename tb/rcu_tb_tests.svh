@@ -1489,6 +1489,7 @@
       join
     end
     abandoned_write_slow_core();
+    abandoned_write_data_race();
     set_hash_mask(10'h000);
 
     first_error_apb_reset();
@@ -1559,6 +1560,80 @@
     // The wait figure is kept for the nominal clocks.
     apb_waits_max = nominal_waits;
     clear_errors();
+  endtask
+
+  // WRITE DATA CHANGING AT THE ACCESS-PHASE EDGE
+  // The master's reset reaches some apb_pwdata bits 5 to 45 ps before the pclk edge that samples the
+  // first access-phase cycle of a HASH_MASK write, and presetn and the other master outputs fall 5 to
+  // 45 ps after it. That edge sees a mixed word with psel and penable high. The mask must end old or
+  // new, never mixed.
+  task automatic abandoned_write_data_race();
+    apb_result_t result;
+    apb_result_t second;
+    logic [9:0] old_mask;
+    logic [9:0] new_mask;
+    logic [9:0] cleared;                 // bits of the new mask that fall before the edge
+    logic [9:0] mixed;
+    logic [31:0] mask;
+    int before_ps;
+    int after_ps;
+
+    wait_until_idle();
+    if (model.read_value(REG_SLOT_BUSY) != 0)
+      report_error("a slot is busy before the HASH_MASK writes with changing data");
+
+    for (int trial = 0; trial < 24; trial++) begin
+      if (trial == 0) begin
+        old_mask = 10'h12E;
+        new_mask = 10'h2D1;
+        cleared = 10'h0C1;
+        before_ps = 20;
+        after_ps = 20;
+      end
+      else begin
+        do begin
+          old_mask = 10'(random_word());
+          new_mask = 10'(random_word());
+          cleared = new_mask & 10'(random_word());
+        end while (new_mask == old_mask || cleared == 10'h000 || (new_mask & ~cleared) == old_mask);
+        before_ps = random_range(5, 45);
+        after_ps = random_range(5, 45);
+      end
+      mixed = new_mask & ~cleared;
+      set_hash_mask(old_mask);
+
+      fork
+        apb_transfer(1, REG_HASH_MASK, {22'd0, new_mask}, 4'hF, result);
+        begin
+          @(apb_setup_driven);
+          @(posedge pclk);
+          #(pclk_period - 0.001 * before_ps);
+          apb_pwdata = apb_pwdata & ~{22'd0, cleared};
+          #(0.001 * (before_ps + after_ps));
+          presetn = 1'b0;
+          apb_psel_q    = 1'b0;
+          apb_penable_q = 1'b0;
+          apb_paddr     = '0;
+          apb_pwrite    = 1'b0;
+          apb_pwdata    = '0;
+          apb_pstrb     = '0;
+          #20.0;
+          presetn = 1'b1;
+        end
+      join
+      if (!result.abandoned || result.first_edge == 0)
+        report_error($sformatf("HASH_MASK write of %h not abandoned in its access phase (trial %0d)", new_mask,
+                               trial));
+
+      // first access after the reset
+      apb_transfer(0, REG_HASH_MASK, 32'h0, 4'h0, second);
+      mask = second.rdata;
+      if (second.slverr || (mask[9:0] !== old_mask && mask[9:0] !== new_mask) || mask[31:10] !== 22'd0)
+        report_error($sformatf("mask %h after a write of %h over %h abandoned with %h at the edge (%0d ps, %0d ps)",
+                               mask, new_mask, old_mask, mixed, before_ps, after_ps));
+      model.hash_mask = mask[9:0];
+      apb_check(REG_HASH_MASK);
+    end
   endtask
 
   // An APB reset alone keeps ERR_FIRST, and the core goes on capturing while the APB side is in
