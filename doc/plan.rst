@@ -579,11 +579,18 @@ pseudo-channel per cycle at 1.4 GHz matches a 5.6 Gb/s pin rate.
   acknowledge agree. The core's read-data register has no reset.
 * The bridge's address and write-data hold registers are not cleared by
   ``presetn``, so a request already crossing at an APB reset is still
-  carried out with its own data. They load at every ``pclk`` edge while the
-  bridge is idle, from the setup phase on, and their enable holds no reset
-  and no bus control. An APB reset racing the first access-phase edge then
-  decides only whether the request toggle flips, and either outcome is a
-  whole access or none.
+  carried out with its own data. They follow the bus while the bridge is
+  idle and take the address, write flag, data and strobes at the edge that
+  samples a setup phase. A flop that registers ``apb_psel`` and not
+  ``apb_penable`` at every ``pclk`` edge closes them at the next edge, and
+  they stay closed until the acknowledge, so their enable comes from flops
+  alone. The first access-phase edge then takes nothing from the bus but
+  the request toggle. A master entering reset can change every bus signal
+  at about that edge, so an APB reset racing it decides only whether the
+  toggle flips, and either outcome is the whole access or none.
+* An access must find the bridge idle at its setup phase, or it would be
+  carried out with the hold registers' older contents. The minimum APB
+  reset length outlasts any acknowledge still crossing, which ensures it.
 * The ``pclk`` copy of the core reset must stay asserted until the bridge
   has ended a held access with PSLVERR. The bridge does so at the first
   ``pclk`` edge that sees the reset, and the minimum reset length holds the

@@ -27,10 +27,8 @@ Changes
   ended OKAY although the reset had undone the access.
 * APB bridge, APB reset: the hold registers for address, write flag, write
   data and strobes load at every ``pclk`` edge while the bridge is idle,
-  from the setup phase on. An APB reset racing the first access-phase edge
-  can then decide only whether the request toggle flips, so the core
-  performs the access whole or not at all, never the previous access or a
-  mix of both.
+  from the setup phase on, so an APB reset racing the first access-phase
+  edge can no longer make the core perform the previous access.
 * Bench: ``reset_sweep`` drops ``rst_n`` at every 250 ps step of a read, a
   ``HASH_MASK`` write and each clear, and the master expects PSLVERR for
   every access cut before its completing edge. The four-state run
