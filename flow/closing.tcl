@@ -16,7 +16,50 @@ extract_as_signoff [file rootname $::env(FLOW_IN)].def $stem.eco.spef
 set wires spef
 source $::env(FLOW_SCRIPTS)/open.tcl
 source $::env(FLOW_SCRIPTS)/report.tcl
+source $::env(FLOW_SCRIPTS)/clock_tree.tcl
 report_stage closing_start
+
+# The routes of the tree leave some leaves later than the tree stage saw them.
+# The buffer that feeds a leaf with a port register later than the limit at
+# any corner is sized up one step, which brings each of its leaves earlier.
+proc size_up_late_leaf_parents {clock late buffers report} {
+    set block [ord::get_db_block]
+    set clocked {}
+    foreach cell [all_registers -clock $clock -edge_triggered] {
+        dict set clocked [get_full_name $cell] 1
+    }
+    set by_name {}
+    foreach inst [$block getInsts] {
+        dict set by_name [plain_name $inst] $inst
+    }
+    set means [mean_arrivals $clock]
+    set parents {}
+    foreach name [port_registers] {
+        if {![dict exists $clocked $name]} continue
+        set pin [get_pins $name/CLK]
+        set offset [tcl::mathfunc::max {*}[lmap corner $::corners {
+            expr {[clock_arrival $pin $corner] - [dict get $means $corner]}
+        }]]
+        if {$offset <= $late} continue
+        set leaf [driver_of [[[dict get $by_name $name] findITerm CLK] getNet]]
+        if {$leaf eq "" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} continue
+        set parent [driver_of [[[$leaf getInst] findITerm A] getNet]]
+        if {$parent eq ""} continue
+        set inst [$parent getInst]
+        set step [lsearch -exact $buffers [[$inst getMaster] getName]]
+        if {$step < 0 || $step == [llength $buffers] - 1} continue
+        if {![dict exists $parents $inst] || $offset > [dict get $parents $inst]} {
+            dict set parents $inst $offset
+        }
+    }
+    puts $report [format "%-28s %-22s %-22s %8s" buffer from to late_ps]
+    dict for {inst offset} $parents {
+        set from [[$inst getMaster] getName]
+        set to [lindex $buffers [expr {[lsearch -exact $buffers $from] + 1}]]
+        replace_cell [$inst getName] $to
+        puts $report [format "%-28s %-22s %-22s %+8.1f" [$inst getName] $from $to $offset]
+    }
+}
 
 # The recovery is taken back whole when one end finishes under its margin,
 # and the ends that start nearest the worst finish nearest it. The cells of
@@ -69,6 +112,11 @@ for {set pass 1} {$pass <= $closing_passes} {incr pass} {
             }
             puts "power recovery taken back with a guard of $guard ps"
         }
+        # After the recovery, which would otherwise spend the slack that the
+        # earlier leaves take from paths into their registers.
+        set report [open $reports/closing_port_clocks.rpt w]
+        size_up_late_leaf_parents clk $closing_port_clock_late $cts_buffers $report
+        close $report
     }
     repair_timing -setup -setup_margin $closing_setup_margin
     unset_dont_use $hold_cells

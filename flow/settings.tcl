@@ -191,3 +191,8 @@ set closing_recovery_margin 12
 set closing_recovery_guards {20 35}
 set closing_recovery_paths 10
 set closing_passes 2
+# The routed tree put the leaves of some input registers up to 36.7 ps after
+# the mean at SS, against the port register bar of 35.7 ps, where the tree
+# stage had them within 2 ps of it (record r31). Their feeding buffers are
+# sized up where a port register is later than 30 ps.
+set closing_port_clock_late 30

@@ -66,7 +66,7 @@ $(eval $(call layout_stage,cts,cts,detail_place,flow/clock_tree.tcl flow/scan_ch
 $(eval $(call layout_stage,route_global,route_global,cts,,$(call settings_hash,ROUTING)))
 $(eval $(call layout_stage,route_detail,route_detail,route_global,,))
 $(eval $(call layout_stage,eco,eco,route_detail,flow/port_buffers.tcl,$(call settings_hash,ECO)))
-$(eval $(call layout_stage,closing,closing,eco,flow/extract_spef.tcl,$(call settings_hash,CLOSING)))
+$(eval $(call layout_stage,closing,closing,eco,flow/extract_spef.tcl flow/clock_tree.tcl,$(call settings_hash,CLOSING)))
 $(eval $(call layout_stage,final,finish,closing,flow/stream_gds.py,))
 
 # TARGETS
