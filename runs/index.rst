@@ -371,3 +371,14 @@ estimates.
      - 0
      - 100,341 with 1,290 spares (99,051 without)
      - 58.7%
+   * - *Release 1.6 layout: the bridge's hold registers* (r31, run 3)
+     - 35b0a43
+     - final, with the closing step that sizes up the buffers above late
+       port register leaves
+     - closing +11.6 (kit's extraction)
+     - 0
+     - +6.2 (FF, closing)
+     - 73 at global route
+     - 0
+     - 100,654 with 1,290 spares (99,364 without)
+     - 58.8%
