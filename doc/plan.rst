@@ -588,7 +588,7 @@ pseudo-channel per cycle at 1.4 GHz matches a 5.6 Gb/s pin rate.
   the request toggle. A master entering reset can change every bus signal
   at about that edge, so an APB reset racing it decides only whether the
   toggle flips, and either outcome is the whole access or none.
-* An access must find the bridge idle at its setup phase, or it would be
+* An access must find the bridge idle at its setup phase, or it can be
   carried out with the hold registers' older contents. The minimum APB
   reset length outlasts any acknowledge still crossing, which ensures it.
 * The ``pclk`` copy of the core reset must stay asserted until the bridge
