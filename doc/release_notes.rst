@@ -1,6 +1,93 @@
 Ulundi-RCU release notes
 ========================
 
+Release 1.6
+-----------
+
+Release 1.6 repairs the hold registers of the APB bridge, which could take
+the bus at the access-phase edge that an APB reset races. The bridge's RTL
+changed, so the block was implemented again from synthesis on the frozen
+outline with release 1.5's floorplan, pins and spare pattern (record r31).
+The layout (final DEF MD5 734c4ec9f049fd1345b3b8707a252846) was rebuilt
+by ``make signoff`` in a fresh clone of commit 35b0a43 with an empty build
+folder. The whole sign-off run with ``--record`` in that clone was stopped
+in its exceptions audit, after 22 checks had passed and none had failed, so
+release 1.6 is not signed off (record r32). The release run with the
+release bars has not been made. The project's release targets for setup,
+hold and logic power are compared by hand with record r32's figures.
+
+Changes
+~~~~~~~
+
+* APB bridge, APB reset: the hold registers for address, write flag, write
+  data and strobes take the bus at the edge that samples a setup phase. A
+  flop that registers ``apb_psel`` and not ``apb_penable`` closes them at
+  the next edge, and they stay closed until the acknowledge. The edge that
+  samples the first access-phase cycle, which a master entering reset can
+  race with any of its outputs, takes nothing from the bus but the request
+  toggle. An abandoned write is therefore performed with its own address,
+  data and strobes or not at all. Before, the core could perform it with
+  bits of the master's reset values.
+* Bench: ``apb_reset`` abandons 24 ``HASH_MASK`` writes whose data bits
+  reach the master's reset value 5 to 45 ps before the edge that samples the
+  first access-phase cycle, with ``presetn`` and every master output falling
+  5 to 45 ps after it. The mask must then read old or new. All 24 read the
+  mixed word on release 1.5's bridge.
+* Closing: after the power recovery, the buffer that feeds a clock leaf with
+  a port register more than 30 ps after the mean at either corner is sized up
+  one step. The routed tree of the new netlist had put input registers
+  36.7 ps after the mean at SS, against the 35.7 ps bar.
+* Interface: the descriptor Handshake section now gives when a descriptor
+  completes for a slot freed just before it is first sampled.
+
+Figures
+~~~~~~~
+
+From record r29 (release 1.5) and the checks of record r32 that had
+passed (release 1.6), with release 1.6's port register skew from the flow
+check of record r31:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 1.6
+   * - placed cells, with and without spares
+     - 100,341, 99,051
+     - 100,654, 99,364
+   * - setup WNS at SS, func and shift
+     - +12.0 ps, +240.4 ps
+     - +11.9 ps, +252.1 ps
+   * - hold WNS at FF, func and shift
+     - +6.0 ps, +6.0 ps
+     - +6.1 ps, +6.1 ps
+   * - logic power at TT in the workload run
+     - 65.0 mW with the spares (estimate)
+     - 64.9 mW with the spares (estimate)
+   * - port register skew at SS (bar 35.7 ps)
+     - 35.3 ps
+     - 32.5 ps (flow check)
+   * - static IR drop, VDD and VSS, 2.0 mW per SRAM
+     - 2.51%, 2.38% (estimate)
+     - 2.52%, 2.56% (estimate)
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The placed cells without the spares (99,364) miss the release 1.2 bound
+  of 97,895 and the aim of 95,000, and are listed in the sign-off pending
+  list.
+* An access must find the bridge idle at its setup phase, or the core can
+  perform it with the hold registers' older contents. An APB reset of the
+  minimum length ensures that.
+* The new bench case drives only data bits ahead of the edge. Address,
+  write flag and strobes that change before it, and master outputs that
+  fall at different times after it, are not driven.
+* The limitations of release 1.5 on ``apb_pslverr``'s rise through a reset
+  synchronizer's clear, the spares, the views' port drivers, the
+  typical-only SRAM view and sign-off's own notes still hold.
+
 Release 1.5
 -----------
 

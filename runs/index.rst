@@ -382,3 +382,15 @@ estimates.
      - 0
      - 100,654 with 1,290 spares (99,364 without)
      - 58.8%
+   * - *Whole sign-off run of release 1.6* (r32)
+     - 35b0a43 (layout of run 3 of r31, rebuilt in a fresh clone)
+     - ``make signoff`` from an empty build passed every project check; the
+       sign-off call with ``--record`` was stopped in the exceptions audit,
+       22 checks passed, none failed, no verdict
+     - func +11.9/+111.5/+149.4; shift +252.1/+390.7/+466.7 (SS/TT/FF)
+     - 0 everywhere
+     - func +8.0/+11.7/+6.1; shift +8.0/+11.7/+6.1 (SS/TT/FF)
+     - 73 at global route
+     - 0
+     - 100,654 with 1,290 spares (99,364 without)
+     - 58.8%
