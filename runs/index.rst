@@ -394,3 +394,14 @@ estimates.
      - 0
      - 100,654 with 1,290 spares (99,364 without)
      - 58.8%
+   * - *Sign-off record of release 1.6* (r33)
+     - 35b0a43 (layout of run 3 of r31, rebuilt in the fresh clone of r32)
+     - sign-off (whole, ``--record``), SIGNOFF PASS, 28 checks; figures
+       in ``runs/signoff.csv`` at 66ea60a
+     - func +11.9/+111.5/+149.4; shift +252.1/+390.7/+466.7 (SS/TT/FF)
+     - 0 everywhere
+     - func +8.0/+11.7/+6.1; shift +8.0/+11.7/+6.1 (SS/TT/FF)
+     - 73 at global route
+     - 0
+     - 100,654 with 1,290 spares (99,364 without)
+     - 58.8%

@@ -14,12 +14,13 @@ stack cut to M1 to M7, at 1.4 GHz.
 
 ## Status
 
-**Release 1.6 is not signed off.** Its whole sign-off run (record
-[r32](runs/r32_release16_signoff.rst)) was stopped at the end of the
-working session while the exceptions audit was still running: 22 checks
-had passed and none had failed, and the exceptions, constrained, clocks,
-sdc, goals and record checks had not reported. The release run has not
-been made.
+**Release 1.6 is not signed off: its release run has not been made.** The
+whole sign-off run of the release 1.6 layout with `--record` ended with
+SIGNOFF PASS, 28 checks passed and none failed, and its figures are in
+`runs/signoff.csv` (record [r33](runs/r33_release16_record.rst)). The
+release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone, which
+compares a rebuild with those figures under the release bars, had not
+finished when this was written.
 Release 1.6 mends the hold registers of the APB bridge. They now take the
 bus at the edge that samples a setup phase and stay closed from the next
 edge, so a master that enters reset at the first access-phase edge can no
@@ -27,54 +28,49 @@ longer make the core perform a write with bits of its reset values. The
 block was implemented again from synthesis on the frozen outline with
 release 1.5's floorplan, pins and spare pattern, and the closing stage now
 sizes up the clock buffers above late port register leaves (record
-[r31](runs/r31_release16_layout.rst)). For record r32, `make signoff` in a
-fresh clone of commit 35b0a43 with `build/` empty rebuilt that layout
-(final DEF MD5 734c4ec9f049fd1345b3b8707a252846) and passed every project
-check, and its sign-off call stopped because the command refuses
-`--release` and `--record` together. The sign-off call was then made in
-that clone with `--record` alone. `runs/signoff.csv` still holds release
-1.5's figures (record r29). The CI steps (`make ci`) passed 14 of 14 in the
+[r31](runs/r31_release16_layout.rst)). `make signoff` in a fresh clone of
+commit 35b0a43 with `build/` empty rebuilt that layout (final DEF MD5
+734c4ec9f049fd1345b3b8707a252846) and passed every project check (record
+[r32](runs/r32_release16_signoff.rst)); the sign-off call of record r33 was
+made in that clone. The CI steps (`make ci`) passed 14 of 14 in the
 project's build at commit 35b0a43; `.ci/run` in a fresh clone with an empty
-`HOME` was not run for this release.
+`HOME` was not finished for this release when this was written.
 
 ## Targets and results
 
 Every figure below comes from the release 1.6 layout (final DEF MD5
-734c4ec9f049fd1345b3b8707a252846), from the checks of the stopped sign-off
-run of record r32 that had passed, or from the project's checks in its
-first attempt, as its source says. The port register skew is the flow
-check's figure, because sign-off's clocks check had not reported. Figures
-on paths through an SRAM rest on the typical-only view of
-`fakeram_256x128` and are estimates, and so are power and IR drop, which
-take the SRAM power as 2.0 mW a macro.
+734c4ec9f049fd1345b3b8707a252846), from its whole sign-off run (record r33)
+or from the project's checks, as its source says. Figures on paths through
+an SRAM rest on the typical-only view of `fakeram_256x128` and are
+estimates, and so are power and IR drop, which take the SRAM power as
+2.0 mW a macro.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 714 ps | slack >= 0 | func +11.9 ps, shift +252.1 ps (TNS 0); TT func +111.5 ps | sign-off `slack` (r32) |
-| hold at SS and FF | slack >= 0 | FF func +6.1 ps, shift +6.1 ps; SS +8.0 ps; TT +11.7 ps (TNS 0) | sign-off `slack` (r32) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 714 ps | slack >= 0 | func +11.9 ps, shift +252.1 ps (TNS 0); TT func +111.5 ps | sign-off `slack` (r33) |
+| hold at SS and FF | slack >= 0 | FF func +6.1 ps, shift +6.1 ps; SS +8.0 ps; TT +11.7 ps (TNS 0) | sign-off `slack` (r33) |
 | intake | >= 5.0 beats per cycle | 5.106 | bench `+test=workload` |
 | drain rate | >= 5.0 beats per cycle | 5.061 | bench `+test=workload` |
 | drain latency, request to row data | <= 9 cycles | 8 | every bench run that drains |
 | SLVT share | <= 32% of cells | 8.6% | flow report, `make check-slvt` |
-| static IR drop per rail, 2.0 mW per SRAM | <= 3% | VDD 2.52%, VSS 2.56% (estimate) | sign-off `ir` (r32) |
+| static IR drop per rail, 2.0 mW per SRAM | <= 3% | VDD 2.52%, VSS 2.56% (estimate) | sign-off `ir` (r33) |
 | grid track share M5, M6, M7 | <= 20%, 20%, 30% | 17.8%, 19.7%, 28.0% | `make grid-report` |
 | geometry above M7 | none | none | sign-off `routing` (top layer M7), `make views-check` |
 | DRC, LVS with the kit's decks unmodified | clean | pass | sign-off `drc`, `lvs` |
 | router DRC markers on the whole die | 0 unless pending | 0 | `make flow-check` |
-| die area (outline frozen at RTL freeze) | <= 68,300 um2 | 68,291 um2 (367.632 x 185.760 um) | frozen outline; sign-off `goals` not reported (r32) |
+| die area (outline frozen at RTL freeze) | <= 68,300 um2 | 68,291 um2 (367.632 x 185.760 um) | frozen outline; sign-off `goals` (r33) |
 | pins | M4 west and east, M5 north, release 1.3's shapes | 2,277 on M4, 128 on M5, all 2,405 on the pin table's shapes | `make check-floorplan-final`, `make views-check` |
-| port register skew at SS | <= 35.7 ps | 32.5 ps (flow check, kit's extraction) | `make flow-check`; sign-off `clocks` not reported (r32) |
-| setup at SS, func (release bar) | >= +9.6 ps | +11.9 ps, compared by hand | sign-off `slack` (r32) |
-| FF hold at sign-off, func and shift (release bar) | >= +4.7 ps | +6.1 ps, +6.1 ps, compared by hand | sign-off `slack` (r32) |
-| logic power at TT in the workload, spares included (release bar) | <= 66 mW | 64.9 mW (0.3 mW in the spares), compared by hand | sign-off `power` (r32), its instance table less the SRAMs |
+| port register skew at SS | <= 35.7 ps | 32.5 ps | sign-off `clocks` (r33); `make flow-check` reads 32.5 ps too |
+| setup at SS, func (release bar) | >= +9.6 ps | +11.9 ps, compared by hand | sign-off `slack` (r33) |
+| FF hold at sign-off, func and shift (release bar) | >= +4.7 ps | +6.1 ps, +6.1 ps, compared by hand | sign-off `slack` (r33) |
+| logic power at TT in the workload, spares included (release bar) | <= 66 mW | 64.9 mW (0.3 mW in the spares), compared by hand | sign-off `power` (r33), its instance table less the SRAMs |
 | spare cells | plan: 86 clusters, 30 um from any row position | 1,290 cells in 86 clusters, 27.1 um | `make check-floorplan-final` |
 | placed cells without the spares (release 1.2 bound, aim 95,000) | <= 97,895 | 99,364, missed (pending) | flow report (r31) less the spares |
 
 ### Release 1.5 against release 1.6
 
 Release 1.5 from record [r29](runs/r29_signoff_record.rst), release 1.6
-from the checks of record r32 that had passed, and the port register
-skew of release 1.6 from the flow check of record r31.
+from record r33.
 
 | figure | release 1.5 | release 1.6 |
 |---|---|---|
@@ -83,7 +79,7 @@ skew of release 1.6 from the flow check of record r31.
 | setup WNS shift SS, TT, FF (ps) | +240.4, +384.2, +461.0 | +252.1, +390.7, +466.7 |
 | hold WNS func and shift SS, TT, FF (ps) | +15.8, +10.8, +6.0 | +8.0, +11.7, +6.1 |
 | logic power at TT (mW) | 65.0 | 64.9 |
-| port register skew at SS (ps, bar 35.7) | 35.3 | 32.5 (flow check) |
+| port register skew at SS (ps, bar 35.7) | 35.3 | 32.5 |
 | static drop VDD, VSS (%) | 2.51, 2.38 | 2.52, 2.56 |
 | intake, drain rate (beats per cycle) | 5.106, 5.061 | 5.106, 5.061 |
 | mutants check | pass | pass |
@@ -119,18 +115,12 @@ of each release is in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Open points
 
-- Release 1.6's whole sign-off run has not finished: the exceptions audit
-  of each mode had run for 2 hours 44 minutes (release 1.5: 2 hours 26
-  minutes) when the run was stopped, and the exceptions, constrained,
-  clocks, sdc, goals and record checks did not report (record r32). The
-  release run has not been made, and `runs/signoff.csv` holds release
-  1.5's figures.
+- Release 1.6's release run, `make signoff SIGNOFF_FLAGS=--release` in a
+  fresh clone, has not been made to its end, so release 1.6 is not signed
+  off. Its whole sign-off run with `--record` passed (record r33).
 - The project's release targets (setup +9.6 ps, FF hold +4.7 ps, logic
   power 66 mW) are not checks of the sign-off command: they are compared by
-  hand with the figures of record r32.
-- The port register skew at SS is known only from the flow check, 32.5 ps
-  against the bar of 35.7 ps, where sign-off's clocks check read 0.1 ps
-  less than the flow check on release 1.5.
+  hand with the figures of record r33.
 - The placed cells without the spares, 99,364, miss the release 1.2 bound
   of 97,895 and the aim of 95,000 (`signoff/pending`).
 - An APB access must find the bridge idle at its setup phase, which the
