@@ -14,7 +14,8 @@ sign-off command reads.
 The call ran from 04:47 to 07:56, 3 hours 9 minutes, and its largest
 process held 14.9 GB. From 06:16 the project's layout and checks were
 rebuilt beside it in a second clone (record r34), and from 07:40 ``.ci/run``
-ran in a third. The exceptions audit of each mode took 2 hours 44 minutes
+ran in a third, a fresh clone of commit e78d9f3 with an empty ``HOME``: it
+passed the CI steps 14 of 14 and ended at 08:30 with exit status 0. The exceptions audit of each mode took 2 hours 44 minutes
 (05:12 to 07:56); its fact file of the func mode at SS holds 120,000 lines
 (record r29: 119,994).
 

@@ -32,9 +32,9 @@ sizes up the clock buffers above late port register leaves (record
 commit 35b0a43 with `build/` empty rebuilt that layout (final DEF MD5
 734c4ec9f049fd1345b3b8707a252846) and passed every project check (record
 [r32](runs/r32_release16_signoff.rst)); the sign-off call of record r33 was
-made in that clone. The CI steps (`make ci`) passed 14 of 14 in the
-project's build at commit 35b0a43; `.ci/run` in a fresh clone with an empty
-`HOME` was not finished for this release when this was written.
+made in that clone. `.ci/run` in a fresh clone of commit e78d9f3 with
+an empty `HOME` installed its packages and passed the CI steps (`make ci`)
+14 of 14 in 50 minutes, beside the sign-off run of record r33.
 
 ## Targets and results
 
