@@ -18,9 +18,11 @@ stack cut to M1 to M7, at 1.4 GHz.
 whole sign-off run of the release 1.6 layout with `--record` ended with
 SIGNOFF PASS, 28 checks passed and none failed, and its figures are in
 `runs/signoff.csv` (record [r33](runs/r33_release16_record.rst)). The
-release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone, which
-compares a rebuild with those figures under the release bars, had not
-finished when this was written.
+release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of
+commit 66ea60a, which compares a rebuild with those figures under the
+release bars, had passed every project check and 23 sign-off checks with
+none failed when this was written, and its exceptions audit was still
+running (record [r34](runs/r34_release.rst)).
 Release 1.6 mends the hold registers of the APB bridge. They now take the
 bus at the edge that samples a setup phase and stay closed from the next
 edge, so a master that enters reset at the first access-phase edge can no
@@ -116,7 +118,7 @@ of each release is in [doc/release_notes.rst](doc/release_notes.rst).
 ## Open points
 
 - Release 1.6's release run, `make signoff SIGNOFF_FLAGS=--release` in a
-  fresh clone, has not been made to its end, so release 1.6 is not signed
+  fresh clone, has not ended (record r34), so release 1.6 is not signed
   off. Its whole sign-off run with `--record` passed (record r33).
 - The project's release targets (setup +9.6 ps, FF hold +4.7 ps, logic
   power 66 mW) are not checks of the sign-off command: they are compared by
