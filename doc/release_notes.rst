@@ -12,9 +12,10 @@ The layout (final DEF MD5 734c4ec9f049fd1345b3b8707a252846) was rebuilt
 by ``make signoff`` in a fresh clone of commit 35b0a43 with an empty build
 folder, which passed every project check (record r32). The whole sign-off
 run with ``--record`` in that clone ended with SIGNOFF PASS and wrote the
-figures that the release run compares (record r33). The release run with
-the release bars has not been made to its end, so release 1.6 is not
-signed off. The project's release targets for setup, hold and logic power
+figures that the release run compares (record r33). Its release run, ``make
+signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit 66ea60a,
+ended in SIGNOFF PASS with the release bars and the record compared
+(record r34). The project's release targets for setup, hold and logic power
 are compared by hand with record r33's figures.
 
 Changes

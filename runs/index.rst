@@ -405,12 +405,11 @@ estimates.
      - 0
      - 100,654 with 1,290 spares (99,364 without)
      - 58.8%
-   * - *Release run of release 1.6, not finished* (r34)
+   * - *Release run of release 1.6 from a fresh clone* (r34)
      - 66ea60a (layout of run 3 of r31, rebuilt in a fresh clone at
        e78d9f3)
      - ``make signoff SIGNOFF_FLAGS=--release``: every project check
-       passed; sign-off 23 checks passed, none failed, exceptions audit
-       still running when recorded, no verdict
+       passed; SIGNOFF PASS with the release bars, record compared
      - as r33
      - 0 everywhere
      - as r33

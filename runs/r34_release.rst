@@ -1,5 +1,5 @@
-Release run of release 1.6, not finished
-========================================
+Release run of release 1.6
+==========================
 
 The release run is the one command that the README gives, ``make signoff
 SIGNOFF_FLAGS=--release``, in a fresh clone beside the project's folder,
@@ -17,19 +17,12 @@ in one clone:
   signoff SIGNOFF_FLAGS=--release`` ran as one command from 08:00. Every
   layout stage was up to date. The project's checks ran again and passed
   (08:00 to 08:45), and the sign-off call ``signoff run signoff/rcu.toml -j
-  6 --release --out build/signoff/rcu`` started at
-  08:45.
+  6 --release --out build/signoff/rcu`` ran from
+  08:45 to 12:22. The target ended with exit status 0.
 
-Nothing else ran on the machine during the sign-off call. When this record
-was written, at 11:55, the call had passed every check that had reported,
-23 with none failed, and its exceptions audit of each mode had run for
-2 hours 41 minutes (from 09:14) and was in its last port phase, about
-16 ports a minute against about 27 in record r33's audit. At that pace it
-was not expected to end before the working session did, and release 1.6
-is not signed off: the
-exceptions, constrained, clocks, sdc, goals and record checks had not
-reported, and the record check had not compared the figures of record
-r33.
+Nothing else ran on the machine during the sign-off call. Its exceptions
+audit of each mode started at 09:14 and ran at about 16 ports a minute in
+its last port phase, against about 27 in record r33's audit.
 
 ::
 
@@ -61,6 +54,20 @@ r33.
   PASS  ir           2 of 2 items passed, 4780 s
   PASS  drc          3 of 3 items passed, 6141 s
   PASS  mutants      2 of 2 items passed, 6239 s
+  PASS  exceptions   3 of 3 items passed, 12984 s
+  PASS  constrained  19 of 19 items passed, 12985 s
+  PASS  clocks       16 of 16 items passed, 12986 s
+  PASS  sdc          21 of 21 items passed, 12990 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       18 of 18 items passed, 0 s
+  figures: bench_intake_beats_per_cycle=5.106 bench_drain_beats_per_cycle=5.061 bench_drain_latency_cycles=8 synth_cells=76598 die_area_um2=68291 core_area_um2=67101 cell_area_um2=16806 wire_length_um=1.6191e+06 power_mw=159.74 period_ns=0.714 setup_slack_ns=0.011852 hold_slack_ns=0.006144 timed_endpoints=1.0432e+05 exceptions=11 excepted_endpoints=318 max_delays_ns=0.7
+  SIGNOFF PASS rcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check passed with the release bars, the lock compared, and the
+record check compared the recorded figures with ``runs/signoff.csv``
+(record r33). Release 1.6 is signed off.
 
 Project checks
 --------------
@@ -89,5 +96,5 @@ The commits after 66ea60a change documents and runs/ only. No flat
 chip-level hold run was made, and figures through an SRAM, power and drop
 rest on the typical-only SRAM view and are estimates. The project's own
 release targets (setup +9.6 ps, FF hold +4.7 ps, logic power 66 mW) are
-not sign-off checks; they are read off record r33's figures, which no
-release run has compared yet.
+not sign-off checks; they are read off record r33's figures, which this
+run's record check compared.

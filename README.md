@@ -14,15 +14,13 @@ stack cut to M1 to M7, at 1.4 GHz.
 
 ## Status
 
-**Release 1.6 is not signed off: its release run has not been made.** The
-whole sign-off run of the release 1.6 layout with `--record` ended with
-SIGNOFF PASS, 28 checks passed and none failed, and its figures are in
-`runs/signoff.csv` (record [r33](runs/r33_release16_record.rst)). The
-release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of
-commit 66ea60a, which compares a rebuild with those figures under the
-release bars, had passed every project check and 23 sign-off checks with
-none failed when this was written, and its exceptions audit was still
-running (record [r34](runs/r34_release.rst)).
+**Release 1.6 is signed off.** Its release run, `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of commit 66ea60a, ended in
+SIGNOFF PASS with the release bars and the record compared (record
+[r34](runs/r34_release.rst)). The record is that of the whole sign-off
+run with `--record`, SIGNOFF PASS with 28 checks (record
+[r33](runs/r33_release16_record.rst)). The figures below come from commit
+66ea60a; later commits change documents and runs/ only.
 Release 1.6 mends the hold registers of the APB bridge. They now take the
 bus at the edge that samples a setup phase and stay closed from the next
 edge, so a master that enters reset at the first access-phase edge can no
@@ -104,6 +102,7 @@ signoff`, which builds every stage to GDS and runs the whole sign-off.
 | 1.3 | 7d345b5 | d829e29bebeabec9855ee719de147247 (release 1.2 layout), 631d1340854c16b9301a503f18a08435 (ERR_FIRST ECO layout) |
 | 1.4 | c60ef30 | 552513bb8a3822704c58f6428591b3c6 |
 | 1.5 | fb1c784 | 36fc31cf01d3efcc7509a4631b3b01bb |
+| 1.6 | 66ea60a | 734c4ec9f049fd1345b3b8707a252846 |
 
 Release 1.3's `make signoff` builds the release 1.2 layout, the ECO on it
 and both sign-off configurations. That target was never run as one command
@@ -117,9 +116,6 @@ of each release is in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Open points
 
-- Release 1.6's release run, `make signoff SIGNOFF_FLAGS=--release` in a
-  fresh clone, has not ended (record r34), so release 1.6 is not signed
-  off. Its whole sign-off run with `--record` passed (record r33).
 - The project's release targets (setup +9.6 ps, FF hold +4.7 ps, logic
   power 66 mW) are not checks of the sign-off command: they are compared by
   hand with the figures of record r33.
